@@ -544,6 +544,21 @@ Skew must stay within 100 ps across both levels, and the insertion delay from th
 The target is about 450 ps at SS. The branches of the top tree are balanced against the insertion delay inside the
 slices.
 
+Both levels build their trees the same way. Every clock gate with more than 24 registers, or whose registers spread
+over more than 30 um in the top or 20 um in a slice, gets a copy for each group of nearby registers, so that each gate
+drives its registers directly and sits at the depth of a leaf buffer. The tree builder then builds one tree from the
+clock pin to the free registers and the gates. Leaves that come early against the registers' mean are delayed by
+pad buffers (``BUFx4``, about 26 ps each at SS). Each macro gets a driver of its own beside its clock pins, fed from
+the free tree buffer whose arrival comes closest to its aim: the registers' mean in the top, and 40 ps ahead of it in a
+slice, where the lead gives the read data of the accumulate loop more of the cycle and eases the write port's 50 ps
+hold time.
+
+The tree is balanced on estimated wires, which are taken at twice the resistance and 1.2 times the capacitance of M5
+per micron, because routed clock nets detour around the macros' pin channels. After the first global route the
+leaves are timed again on their routed nets, and every leaf whose registers come earlier than the 90th percentile of
+all register arrivals gets more pad buffers, at most three. A slice's registers count there at its clock pin plus
+the midpoint of its own insertion.
+
 Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels in them. The
 remaining margins are as follows:
 
@@ -579,9 +594,8 @@ Scan
 
 Every flip-flop is scanned, and no chain holds more than 700 flip-flops. The clock gates use the ASAP7 ICG cell
 (``ICGx1_ASAP7_75t_R``) behind the wrapper ``cfa_clock_gate``, with the test enable on ``scan_en``. Before the clock tree is
-built, the flow swaps each gate for an LVT gate sized for its registers (``ICGx4_ASAP7_75t_L`` in the slice,
-``ICGx3``, ``ICGx5`` or ``ICGx8DC`` in the top) and gives each top gate with more than 24 registers a copy for each
-group of nearby registers, because the RVT x1 gate added about 85 ps to every gated branch. Reset is
+built, the flow gives large gates copies (see Clock tree) and swaps each gate for an LVT gate sized for its registers
+(``ICGx3``, ``ICGx5`` or ``ICGx8DC``), because the RVT x1 gate added about 85 ps to every gated branch. Reset is
 synchronous because no ASAP7 scan flip-flop has an asynchronous reset.
 
 .. list-table:: Scan chains

@@ -346,12 +346,22 @@ module cfa
     .ob_tuser             (ob_tuser)
   );
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q)
+      reset_seen <= 1'b1;
+  end
+
   // Check that every slice's drain beat reaches the reduction input register six cycles after its issue
   always_ff @(posedge clk) begin
-    if (rst_n_q && $past(rst_n_q, 1) && $past(rst_n_q, 2) && $past(rst_n_q, 3) && $past(rst_n_q, 4)
+    if (reset_seen && rst_n_q && $past(rst_n_q, 1) && $past(rst_n_q, 2) && $past(rst_n_q, 3) && $past(rst_n_q, 4)
         && $past(rst_n_q, 5) && $past(rst_n_q, 6) && $past(rst_n_q, 7) && $past(rst_n_q, 8))
       assert (beat_valid == {LANES{$past(issue_valid, DRAIN_LATENCY)}})
         else $error("drain beat not aligned at the reduction input");
   end
+`endif
 
 endmodule

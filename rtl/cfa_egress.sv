@@ -305,9 +305,17 @@ module cfa_egress
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that the buffer never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ({1'b0, buffer_count} + {2'b0, return_valid} <= 3'(BUFFER))
         else $error("egress: more beats in flight than the buffer holds");
     end

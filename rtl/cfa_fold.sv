@@ -183,10 +183,20 @@ module cfa_fold
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that the egress only takes free slots
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert ((egress_read & pair_busy) == '0) else $error("egress read collides with the fold on a record store pair");
   end
+`endif
 
 endmodule

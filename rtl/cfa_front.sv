@@ -189,6 +189,14 @@ module cfa_front
   );
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Keep the ingress points, the marker and the reset for the checks
   logic [3:0]             reset_history;
   logic [4*LANES-1:0]     point_history;
@@ -202,7 +210,7 @@ module cfa_front
 
   // Check that every point reaches its station four cycles after the ingress register
   always_ff @(posedge clk) begin
-    if (&reset_history) begin
+    if (reset_seen && &reset_history) begin
       assert (lane_valid == point_history[4*LANES-1 -: LANES])
         else $error("front: lane_valid %b, expected %b from the ingress register", lane_valid,
                     point_history[4*LANES-1 -: LANES]);
@@ -211,7 +219,7 @@ module cfa_front
 
   // Check that the close pulse comes four cycles after the marker passes
   always_ff @(posedge clk) begin
-    if (&reset_history) begin
+    if (reset_seen && &reset_history) begin
       assert (close_valid == close_history[CLOSE_DELAY-2])
         else $error("front: close_valid out of step with the marker");
     end

@@ -487,9 +487,17 @@ module cfa_ingress
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that the skid buffer never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && skid_valid))
         else $error("ingress: beat accepted into a full skid buffer");
     end

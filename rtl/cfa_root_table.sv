@@ -324,9 +324,17 @@ module cfa_root_table
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that a merge pass never meets a map that it has not read through the table
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!((|merge_c2 || map_valid) && |beat_merge))
         else $error("root table: merge pass read the table before the last map reached it");
     end

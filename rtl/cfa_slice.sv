@@ -55,19 +55,20 @@ module cfa_slice
   logic [LABEL_W-1:0] read_address_q;
   logic clear_valid_q;
   logic [BEAT_IDX_W-1:0] clear_beat_q;
+  logic [WORDS-1:0] drain_select_q;
 
   logic one_ahead;
   logic two_ahead;
   logic point_read;
-  logic take_accumulator_q;
-  logic take_hold_q;
+  logic [WORDS-1:0] take_accumulator_q;
+  logic [WORDS-1:0] take_hold_q;
 
   logic write_valid_q;
   logic [LABEL_W-1:0] write_address_q;
 
   logic [WORDS-1:0] read_enable;
   logic [WORDS-1:0] write_enable;
-  logic [WORD_W-1:0] word_data [2*BEATS];
+  logic [WORD_W-1:0] word_data [WORDS];
   logic [SUMS-1:0] carry [WORDS+1];
 
   logic [BEAT_W-1:0] drain_beat;
@@ -105,19 +106,29 @@ module cfa_slice
     port_drain_label_q <= dr_label;
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that both ports are taken exactly one cycle later
   always_ff @(posedge clk) begin
-    if (rst_n && reset_n_q && check_armed_q) begin
+    if (rst_n && reset_n_q && check_armed_q && reset_seen) begin
       assert (in_valid_q == port_point_valid_q)
       else $error("point valid not taken into the slice input register one cycle later");
       assert (request_valid_q == port_drain_valid_q)
       else $error("drain valid not taken into the slice request register one cycle later");
     end
-    if (rst_n && reset_n_q && check_armed_q && request_valid_q) begin
+    if (rst_n && reset_n_q && check_armed_q && reset_seen && request_valid_q) begin
       assert (read_address_q == port_drain_label_q)
       else $error("drain label not taken into the read address one cycle later");
     end
   end
+`endif
 
   // Register the boundaries straight from the port, so the port budget covers wire only
   always_ff @(posedge clk) begin
@@ -218,11 +229,6 @@ module cfa_slice
   assign two_ahead = write_valid_q && (write_address_q == read_address_q);
   assign point_read = stage1_valid_q && !one_ahead && !two_ahead;
 
-  always_ff @(posedge clk) begin
-    take_accumulator_q <= one_ahead;
-    take_hold_q <= two_ahead;
-  end
-
   // Write port controls, for points and for the clear after a drain read
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
@@ -240,6 +246,14 @@ module cfa_slice
   assign carry[0] = '0;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
+    // Register the forwarding selects and the drained beat's select once for each word, so that each copy sits
+    // beside its own word's multiplexers. The keep stops synthesis from merging the copies back into one register.
+    (* keep *) always_ff @(posedge clk) begin
+      take_accumulator_q[w] <= one_ahead;
+      take_hold_q[w] <= two_ahead;
+      drain_select_q[w] <= request_beat_q == BEAT_IDX_W'(w / 2);
+    end
+
     assign read_enable[w] = point_read || (request_valid_q && request_beat_q == BEAT_IDX_W'(w / 2));
     assign write_enable[w] = write_valid_q || (clear_valid_q && clear_beat_q == BEAT_IDX_W'(w / 2));
 
@@ -250,8 +264,8 @@ module cfa_slice
       .scan_en          (scan_en),
       .point_valid      (stage2_valid_q),
       .write_valid      (write_valid_q),
-      .take_accumulator (take_accumulator_q),
-      .take_hold        (take_hold_q),
+      .take_accumulator (take_accumulator_q[w]),
+      .take_hold        (take_hold_q[w]),
       .x                (stage2_x_q),
       .y                (stage2_y_q),
       .z                (stage2_z_q),
@@ -270,18 +284,11 @@ module cfa_slice
     );
   end
 
-  // A last beat without its upper word returns zero there
-  for (genvar w = WORDS; w < 2 * BEATS; w++) begin : g_absent
-    assign word_data[w] = '0;
-  end
-
   // Select the drained beat
   always_comb begin
     drain_beat = '0;
-    for (int b = 0; b < BEATS; b++) begin
-      if (clear_beat_q == BEAT_IDX_W'(b)) begin
-        drain_beat = {word_data[2*b+1], word_data[2*b]};
-      end
+    for (int w = 0; w < WORDS; w++) begin
+      drain_beat[(w % 2)*WORD_W +: WORD_W] |= drain_select_q[w] ? word_data[w] : '0;
     end
   end
 

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 
 # Take the record macros' clock pins off the clock, because the tree builder would give them a macro tree of their own,
-# clocked well before the flops; each gets its own buffer on the register tree afterwards
+# clocked well before the flops. Each gets its own driver afterwards.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -16,105 +16,38 @@ foreach inst [$block getInsts] {
   lappend macro_clock_pins $inst $pins
 }
 
-# Swap each clock gate for the x4 LVT gate, because the wrapper's x1 RVT gate added about 85 ps on every gated
-# branch and the tree builder then delayed the free branches to match
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-  }
-}
-
-# Move each clock gate to the centre of the registers it clocks, so its gated net stays short, then legalize
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
-  }
-  if {!$sinks} continue
-  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-}
+# Give every large or spread clock gate copies, one for each group of nearby registers, size each for its registers
+# and move it to their centre. On the extracted run s11 the gates' own subtrees came out up to 67 ps later than
+# estimated, and the free registers were delayed by five buffers to match them.
+copy_clock_gates 24 20.0
+size_clock_gates
+centre_clock_gates
 detailed_placement
 
-# Build the tree from the clock pin at the middle of the north edge, with small leaf clusters to keep the gated
-# and free branches within a few picoseconds of each other
+# Build the tree from the clock pin at the middle of the north edge to the registers and the gates. Only the clock
+# pin's net is named, so each gate drives its own group directly.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -clk_nets clk \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 12 \
   -sink_clustering_max_diameter 20 \
   -repair_clock_nets
 
-# Give each macro a clock buffer beside its clock pins, fed by the nearest buffer that clocks the gates on its own
-# tree, so the macro's clock arrives with the gated registers' and not a gate delay later or a level earlier
-proc gate_drivers {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      set buffer [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
-      set output [[$buffer findITerm Y] getNet]
+# Delay every leaf whose registers come early by whole pad buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+pad_early_leaves 2
 
-      # Skip the tree builder's dummy loads, whose outputs drive nothing
-      if {$output eq "NULL"} continue
-      lappend pending $output
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [regexp {^ICG} [[[$load getInst] getMaster] getName]]} {
-          lappend found $buffer
-          break
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Give each macro a clock driver beside its clock pins, aimed 40 ps ahead of the registers' mean. The lead gives the
+# read data, which starts the accumulate loop, more of the cycle, and the write port's 50 ps hold time needs fewer
+# buffers.
+set macro_lead 40.0
+set register_mean [register_mean]
+set tree_buffers [free_tree_buffers [[$block findBTerm clk] getNet]]
 set count 0
-set drivers {}
 foreach {inst pins} $macro_clock_pins {
-  set net [lindex $pins 0 1]
-  if {![dict exists $drivers [$net getName]]} {
-    dict set drivers [$net getName] [gate_drivers $net]
-  }
-  set candidates [dict get $drivers [$net getName]]
-  if {![llength $candidates]} {
-    error "clock: no buffer clocks gates under [$net getName] for [$inst getName]"
-  }
-  set pin_box [[lindex $pins 0 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  foreach buffer $candidates {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  set name clkbuf_macro_$count
+  drive_macro_clock $inst [lmap entry $pins {lindex $entry 0}] clkbuf_macro_$count BUFx4_ASAP7_75t_L \
+    [expr {$register_mean - $macro_lead}] $tree_buffers 40.0 3
   incr count
-  set buffer [odb::dbInst_create $block $macro_buffer $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-  set macro_net [odb::dbNet_create $block ${name}_clk]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach entry $pins {
-    [lindex $entry 0] connect $macro_net
-  }
-  puts "clock: [$inst getName] on $name, fed by [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }

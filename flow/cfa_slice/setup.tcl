@@ -38,5 +38,3 @@ set scan_chains 4
 # macros' pins
 set route_adjustments {M2 0.1 M3 0 M4 0.1 M5 0}
 
-# Clock tree
-set clock_gate_cell ICGx4_ASAP7_75t_L

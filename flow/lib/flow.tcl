@@ -15,6 +15,7 @@ set site asap7sc7p5t
 set signal_layers {M2 M5}
 set clock_layers {M4 M5}
 set clock_wire_layer M5
+set clock_wire_scale {2.0 1.2}
 set place_density 0.6
 set place_repair_timing 0
 set repair_max_utilization 80
@@ -22,9 +23,16 @@ set scan_chains 0
 set max_chain_length 700
 set slvt_share_limit 0.35
 
+# Clock pads, with the delay of one at SS for counting how many an early branch needs
+set pad_buffer BUFx4_ASAP7_75t_L
+set pad_delay 26.0
+set clock_pad_quantile 0.9
+set clock_block_views {}
+
 set flow_lib_dir [file dirname [info script]]
 source $flow_lib_dir/platform.tcl
 source $flow_lib_dir/checks.tcl
+source $flow_lib_dir/clock.tcl
 source $flow_lib_dir/reports.tcl
 source $flow_lib_dir/scan.tcl
 source flow/$design/setup.tcl
@@ -37,7 +45,14 @@ proc load_stage {stage {corners SS}} {
   read_corners $corners
   apply_dont_use
   set_platform_rc
-  set_wire_rc -clock -layer $::clock_wire_layer
+
+  # Estimate clock wires at twice the layer's resistance and 1.2 times its capacitance, because routed clock nets
+  # detour around the macros' pin channels. On the slice's extracted run s11 this brought the estimated mean
+  # arrival from 35.6 ps to 9.6 ps below the extracted one.
+  lassign [platform_layer_rc $::clock_wire_layer] resistance capacitance
+  lassign $::clock_wire_scale resistance_scale capacitance_scale
+  set_wire_rc -clock -resistance [expr {$resistance_scale * $resistance}] \
+    -capacitance [expr {$capacitance_scale * $capacitance}]
 }
 
 proc save_stage {stage} {

@@ -86,6 +86,18 @@ proc set_platform_rc {} {
   source $platform_dir/setRC.tcl
 }
 
+# Resistance and capacitance per micron of one routing layer, as the platform's correlation gives them
+proc platform_layer_rc {layer} {
+  global platform_dir
+  set channel [open $platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> resistance capacitance]} {
+    error "platform_layer_rc: no values for $layer in $platform_dir/setRC.tcl"
+  }
+  return [list $resistance $capacitance]
+}
+
 proc make_platform_tracks {} {
   global platform_dir
   source $platform_dir/openRoad/make_tracks.tcl

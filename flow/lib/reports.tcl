@@ -113,16 +113,25 @@ proc write_picture {stage} {
   exec $::env(PYTHON_EXE) $::flow_lib_dir/picture.py $boxes $png >@ stdout 2>@ stderr
 }
 
-# Late clock arrival at every register and macro clock pin, leaving out the clock gates; with several corners
-# loaded it is the slowest corner's
+# Late clock arrival at every register and macro clock pin, leaving out the clock gates. With several corners
+# loaded it is the slowest corner's.
 proc report_clock_arrivals {stage} {
+  set offsets {}
+  foreach {master lib} $::clock_block_views {
+    dict set offsets $master [expr {[tcl::mathop::+ {*}[block_insertion $lib]] / 2.0}]
+  }
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} continue
     set late [get_property $pin arrival_max_rise]
     if {$late eq ""} {
       error "report_clock_arrivals: no clock arrival at [get_full_name $pin]"
+    }
+
+    # Count a hardened block's registers at its clock pin plus the midpoint of its own insertion
+    if {[dict exists $offsets $master]} {
+      set late [expr {$late + [dict get $offsets $master]}]
     }
     lappend arrivals [list $late [get_full_name $pin]]
   }

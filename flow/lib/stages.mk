@@ -75,10 +75,17 @@ $$($(1)_DIR)/4_cts.sha: $$($(1)_DIR)/4_1_tree.sha FORCE
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sha | $$($(1)_DIR)/4_1_tree.odb
 	$$(call run_stage,$(1),flow/stages/cts_repair.tcl)
 
-$$($(1)_DIR)/5_1_grt.sha: $$($(1)_DIR)/4_cts.sha FORCE
+# Pads on the leaves that come early once the clock nets are routed
+$$($(1)_DIR)/4_2_balance.sha: $$($(1)_DIR)/4_cts.sha FORCE
+	$$(call write_stamp,$$@,$$< flow/stages/clock_balance.tcl $$(LIB_FILES) $$($(1)_SETUP),)
+
+$$($(1)_DIR)/4_2_balance.odb: $$($(1)_DIR)/4_2_balance.sha | $$($(1)_DIR)/4_cts.odb
+	$$(call run_stage,$(1),flow/stages/clock_balance.tcl)
+
+$$($(1)_DIR)/5_1_grt.sha: $$($(1)_DIR)/4_2_balance.sha FORCE
 	$$(call write_stamp,$$@,$$< flow/stages/global_route.tcl $$(LIB_FILES) $$($(1)_SETUP),)
 
-$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.sha | $$($(1)_DIR)/4_cts.odb
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.sha | $$($(1)_DIR)/4_2_balance.odb
 	$$(call run_stage,$(1),flow/stages/global_route.tcl)
 
 $$($(1)_DIR)/5_2_route.sha: $$($(1)_DIR)/5_1_grt.sha FORCE

@@ -2,7 +2,7 @@
 
 source flow/lib/flow.tcl
 
-load_stage 4_cts {SS FF}
+load_stage 4_2_balance {SS FF}
 set ::clock_tree_built 1
 read_constraints func
 set_routing
@@ -12,19 +12,32 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, stopping with an error on any overflow left
-pin_access
+# Route, stopping with an error on any overflow left. The detailed router's pin access is left to detailed routing,
+# because after the clock pads repair_timing crashed in it (signal 11 in FlexPA, from updateDirtyRoutes).
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
 
-# Repair slew, capacitance and fanout, then setup in the functional mode and hold in both, on global route parasitics
+# Keep repair off the clock tree, whose long nets repair_design would otherwise buffer after the tree was balanced
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+
+# Repair slew, capacitance and fanout with a margin, since extraction comes out above the global-route estimate, then
+# setup in the functional mode and hold in both
 estimate_parasitics -global_routing
 scan_enable_free
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 scan_enable_low
 repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
 scan_enable_free
 
 repair_timing -hold -hold_margin 8 -max_utilization $repair_max_utilization
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_cells
 check_supplies 0
@@ -41,5 +54,6 @@ if {$antenna_nets} {
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_clock_arrivals 5_1_grt
 report_worst_slack -min -digits 1
 save_stage 5_1_grt

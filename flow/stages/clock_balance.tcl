@@ -1,0 +1,29 @@
+# Clock balance on routed clock nets
+
+source flow/lib/flow.tcl
+
+load_stage 4_cts {SS}
+set ::clock_tree_built 1
+read_constraints func
+scan_enable_low
+set_routing
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route everything, so that the clock nets take the detours they will have in the end
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/4_2_balance_congestion.rpt
+estimate_parasitics -global_routing
+report_clock_arrivals 4_2_balance
+
+# Pad the leaves whose flip-flops come early. A hardened block's registers count at its clock pin plus the midpoint of
+# its own insertion.
+set clock_offsets {}
+foreach {master lib} $clock_block_views {
+  dict set clock_offsets $master [expr {[tcl::mathop::+ {*}[block_insertion $lib]] / 2.0}]
+}
+pad_leaves_to_quantile $clock_pad_quantile 3 $clock_offsets
+detailed_placement
+check_cells
+save_stage 4_2_balance
