@@ -557,7 +557,7 @@ The tree is balanced on estimated wires, which are taken at twice the resistance
 per micron, because routed clock nets detour around the macros' pin channels. After the first global route the
 leaves are timed again on their routed nets, and every leaf whose registers come earlier than the 90th percentile of
 all register arrivals gets more pad buffers, at most three. A slice's registers count there at its clock pin plus
-the midpoint of its own insertion.
+the mean insertion of its flip-flops, which the slice's views give beside its timing models.
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels in them. The
 remaining margins are as follows:

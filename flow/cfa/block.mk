@@ -10,7 +10,8 @@ cfa_SYNTH := $(cfa_BLACKBOXES) $(cfa_MACROS) $(cfa_SYNTH_VT) $(cfa_PERIOD)
 # The top is built on the routed slice's views; CI builds the top's floorplan on the placed slice's views
 SLICE_VIEWS ?= views_final
 export SLICE_VIEWS
-cfa_SLICE_VIEWS := $(addprefix $(BUILD)/cfa_slice/$(SLICE_VIEWS)/,cfa_slice.lef cfa_slice_SS.lib cfa_slice_TT.lib cfa_slice_FF.lib)
+cfa_SLICE_VIEWS := $(addprefix $(BUILD)/cfa_slice/$(SLICE_VIEWS)/,cfa_slice.lef cfa_slice_SS.lib cfa_slice_TT.lib cfa_slice_FF.lib \
+  cfa_slice_SS.clock)
 
 $(eval $(call block_rules,cfa))
 

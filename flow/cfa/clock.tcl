@@ -9,11 +9,11 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set slice_clock_buffer BUFx16f_ASAP7_75t_L
 set store_clock_buffer BUFx12f_ASAP7_75t_L
 
-# Read the slice's own insertion, from its clock pin to its earliest and latest register, off the SS view. The
-# slice's clock pin leads the top's registers by the midpoint, so the slice's registers straddle the top's mean.
-lassign [block_insertion [lindex $extra_libs(SS) 0]] slice_min slice_max
-set slice_lead [expr {($slice_min + $slice_max) / 2.0}]
-puts [format "clock: slice insertion %.1f to %.1f ps, clock pin lead %.1f ps" $slice_min $slice_max $slice_lead]
+# Read the slice's own insertion, from its clock pin to its flip-flops, off the SS view. The slice's clock pin leads
+# the top's registers by the mean, so the slice's flip-flops straddle the top's mean.
+lassign [block_clock [lindex $clock_block_views 1]] slice_lead slice_min slice_max
+puts [format "clock: slice flip-flops %.1f to %.1f ps after its clock pin, clock pin lead %.1f ps" $slice_min $slice_max \
+  $slice_lead]
 
 # Give every large or spread clock gate copies, one for each group of nearby registers, then size each for its
 # registers. The span keeps each gated net short, because on global routes of run t5 a gate whose 18 registers

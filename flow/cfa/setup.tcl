@@ -13,7 +13,7 @@ set extra_gds [list build/cfa_slice/6_final.gds]
 foreach corner {SS TT FF} {
   set extra_libs($corner) [list $slice_views/cfa_slice_$corner.lib]
 }
-set clock_block_views [list cfa_slice $slice_views/cfa_slice_SS.lib]
+set clock_block_views [list cfa_slice $slice_views/cfa_slice_SS.clock]
 
 # Outline with the slices in its corners and the band between their rows. The die is 2:1 on whole rows (638)
 # and sites, so the core can fill it and hold the slices.

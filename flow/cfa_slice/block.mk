@@ -9,4 +9,5 @@ cfa_slice_SYNTH := $(cfa_slice_BLACKBOXES) $(cfa_slice_MACROS) $(cfa_slice_SYNTH
 
 $(eval $(call block_rules,cfa_slice))
 $(eval $(call view_rules,cfa_slice,3_place))
+$(eval $(call view_rules,cfa_slice,5_1_grt,views_grt))
 $(eval $(call view_rules,cfa_slice,6_final,views_final))

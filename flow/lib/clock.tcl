@@ -302,22 +302,19 @@ proc pad_leaves_to_quantile {quantile max_pads {offsets {}}} {
   return $pads
 }
 
-# Earliest and latest insertion inside a hardened block, from its clock pin to its registers, off its timing view
-proc block_insertion {lib} {
-  if {![file readable $lib]} {
-    error "clock: block view $lib is missing"
+# Mean, earliest and latest clock arrival at a hardened block's flip-flops from its clock pin, as its views give them
+proc block_clock {file} {
+  if {![file readable $file]} {
+    error "clock: block clock summary $file is missing"
   }
-  set channel [open $lib]
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  foreach side {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $side]
-    if {![regexp $pattern $text -> insertion($side)]} {
-      error "clock: $lib has no ${side}_clock_tree_path arc on clk"
-    }
+  if {![regexp {^flops (\d+) mean ([-0-9.]+) earliest ([-0-9.]+) latest ([-0-9.]+)} $text -> flops mean earliest latest]} {
+    error "clock: $file cannot be read"
   }
-  if {$insertion(min) <= 0.0} {
-    error "clock: $lib gives no insertion inside the block, so it was written with an ideal clock"
+  if {$flops == 0 || $earliest <= 0.0} {
+    error "clock: $file gives no insertion inside the block, so its views were written with an ideal clock"
   }
-  return [list $insertion(min) $insertion(max)]
+  return [list $mean $earliest $latest]
 }

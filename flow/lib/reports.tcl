@@ -117,8 +117,8 @@ proc write_picture {stage} {
 # loaded it is the slowest corner's.
 proc report_clock_arrivals {stage} {
   set offsets {}
-  foreach {master lib} $::clock_block_views {
-    dict set offsets $master [expr {[tcl::mathop::+ {*}[block_insertion $lib]] / 2.0}]
+  foreach {master file} $::clock_block_views {
+    dict set offsets $master [lindex [block_clock $file] 0]
   }
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
@@ -129,7 +129,7 @@ proc report_clock_arrivals {stage} {
       error "report_clock_arrivals: no clock arrival at [get_full_name $pin]"
     }
 
-    # Count a hardened block's registers at its clock pin plus the midpoint of its own insertion
+    # Count a hardened block's registers at its clock pin plus their mean insertion
     if {[dict exists $offsets $master]} {
       set late [expr {$late + [dict get $offsets $master]}]
     }

@@ -128,7 +128,8 @@ $(1)-final: $$($(1)_DIR)/6_final.odb
 endef
 
 # Abstract and timing views of hardened block $(1) from stage $(2), one openroad session a corner, in folder $(3) or
-# views; a routed stage named with its folder is timed on its propagated clock and its extracted parasitics
+# views. A stage named with its folder is timed on its propagated clock, on its extracted parasitics after the
+# finish and on its global routes before.
 define view_rules
 $$($(1)_DIR)/$(or $(3),views).sha: $$($(1)_DIR)/$(2).sha FORCE
 	$$(call write_stamp,$$@,$$< flow/stages/views.tcl $$(LIB_FILES) $$($(1)_SETUP),$(strip $(2) $(3)))
@@ -137,7 +138,7 @@ $$($(1)_DIR)/$(or $(3),views)/$(1).lef: $$($(1)_DIR)/$(or $(3),views).sha | $$($
 	@mkdir -p $$($(1)_DIR)/$(or $(3),views) $$($(1)_DIR)/logs
 	for corner in SS TT FF; do \
 	  echo "stage: $(1) $(or $(3),views) $$$$corner"; \
-	  BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner $(if $(3),VIEW_DIR=$(3) VIEW_CLOCK_TREE=1 VIEW_SPEF=$$($(1)_DIR)/$(2).spef) \
+	  BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner $(if $(3),VIEW_DIR=$(3) VIEW_CLOCK_TREE=1 $(if $(filter 6_final,$(2)),VIEW_SPEF=$$($(1)_DIR)/$(2).spef,VIEW_GLOBAL_ROUTE=1)) \
 	    $$(OPENROAD) flow/stages/views.tcl 2>&1 | tee $$($(1)_DIR)/logs/$(or $(3),views)_$$$$corner.log; \
 	done
 
