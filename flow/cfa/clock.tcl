@@ -18,7 +18,8 @@ puts [format "clock: slice flip-flops %.1f to %.1f ps after its clock pin, clock
 # Give every large or spread clock gate copies, one for each group of nearby registers, then size each for its
 # registers. The span keeps each gated net short, because on global routes of run t5 a gate whose 18 registers
 # spread over the band took 196 ps.
-copy_clock_gates 24 30.0
+set gate_group_size 24
+copy_clock_gates $gate_group_size 30.0
 size_clock_gates
 
 # Take the record store's clock pins off the clock, because the tree builder would give them a macro tree of their

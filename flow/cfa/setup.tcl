@@ -64,3 +64,8 @@ set scan_chains 12
 # Global routing
 # Leave the vertical layers whole as in the slice, since the record store's pins leave on M4 as the slice's macros' do
 set route_adjustments {M2 0.1 M3 0 M4 0.1 M5 0 M6 0.1 M7 0}
+
+# Route only the repaired nets after repair at global route, because a full route moved the clock nets and left
+# -55.1 ps of hold in the egress (run t6). The slice keeps the full route, which gave -4.0 ps of setup and +3.7 ps of
+# hold against -24.0 ps and -10.6 ps when incremental (runs s14 and s14g).
+set grt_repair_incremental 1

@@ -29,6 +29,9 @@ set pad_delay 26.0
 set clock_pad_quantile 0.9
 set clock_block_views {}
 
+# Global route after repair: all nets again, or only the repaired ones
+set grt_repair_incremental 0
+
 set flow_lib_dir [file dirname [info script]]
 source $flow_lib_dir/platform.tcl
 source $flow_lib_dir/checks.tcl

@@ -26,10 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Repair slew, capacitance and fanout with a margin, since extraction comes out above the global-route estimate, then
-# setup in the functional mode and hold in both. The repaired nets are routed again incrementally, because a full
-# route moved the top's clock nets and left -55.1 ps of hold (run t6).
+# setup in the functional mode and hold in both
 estimate_parasitics -global_routing
-global_route -start_incremental
+if {$grt_repair_incremental} {
+  global_route -start_incremental
+}
 scan_enable_free
 repair_design -slew_margin 20 -cap_margin 10
 scan_enable_low
@@ -45,7 +46,12 @@ check_cells
 check_supplies 0
 check_slvt_share
 
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt
+# Route the repaired nets again, or everything
+if {$grt_repair_incremental} {
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt
+} else {
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt -verbose
+}
 
 # Check antennas on the global routes
 set antenna_nets [check_antennas -report_file $report_dir/5_1_grt_antennas.rpt]
