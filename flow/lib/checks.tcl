@@ -87,3 +87,25 @@ proc check_cells {} {
     error "check_cells: $message"
   }
 }
+
+# Put a buffer between every signal port and the cells on its net, where hold repair has not put one there already.
+# A buffer for every port at placement crowded the slice's pin corner (run s14).
+proc buffer_bare_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer_$count \
+      -net_name port_buffer_${count}_net
+    incr count
+  }
+  puts "buffer_bare_ports: $count ports buffered"
+}

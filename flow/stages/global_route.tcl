@@ -38,6 +38,7 @@ repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
 scan_enable_free
 
 repair_timing -hold -hold_margin 8 -max_utilization $repair_max_utilization
+buffer_bare_ports BUFx2_ASAP7_75t_L
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

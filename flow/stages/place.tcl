@@ -8,9 +8,6 @@ scan_enable_free
 set_routing
 estimate_parasitics -placement
 
-# Put a buffer behind every input and ahead of every output, so that no port drives or is driven by logic directly
-buffer_ports -inputs -outputs
-
 # Repair slew, capacitance and fanout, then setup in the functional mode
 repair_design
 scan_enable_low
