@@ -629,7 +629,8 @@ all ``scan_out`` bits low, and the flow stitches the chains by location after pl
 Floorplan
 =========
 
-The die is a 2:1 rectangle, long side east-west, 344.52 × 172.26 um until RTL freeze fixes the outline. The slices sit in a 2 × 2
+The die is a 2:1 rectangle, long side east-west. RTL freeze fixes it at 346.68 × 173.34 um (see Outline at RTL
+freeze). The runs so far are built on 344.52 × 172.26 um. The slices sit in a 2 × 2
 array with the top's logic in a horizontal band about 50 um tall between the two rows, so that each slice faces the
 reduction.
 
@@ -694,6 +695,44 @@ a slice of W × H um, a core inset of 2.16 um on each side, a channel of about 8
 2W + 8.4 = 2(2H + 50), so W = 2H + 46. The cells after the scan swap and the macros take 4,822 um², so the core must
 be 4,822 / 0.52 = 9,274 um², which gives H = 61.0 um and W = 168.0 um. On whole rows (0.27 um) and sites (0.054 um)
 the slice is 168.048 × 61.02 um and starts at 52.2%. RTL freeze fixes the outline again from its own synthesis.
+
+Outline at RTL freeze
+---------------------
+
+RTL freeze (commit 3ceb9ac) fixes the outline from the synthesis of that commit, floorplanned in run s15. The slice's
+cells after the scan swap and its macros take 4,895 um² as initialize_floorplan counts them, so at 52% the core must
+be 4,895 / 0.52 = 9,413 um². The derivation is the one above, in five steps:
+
+#. The die is a 2:1 rectangle, two slices and a channel wide and two slices and the band tall, so
+   2W + c = 2(2H + 50.22) with the band of 50.22 um. With a channel c of 8.424 um, W = 2H + 46.0.
+#. The core is the slice less 2.16 um on each side, (W − 4.32)(H − 4.32) = (2H + 41.68)(H − 4.32).
+#. Setting that to 9,413 um² gives 2H² + 33.04H − 9,593.5 = 0, so H = 61.49 um and W = 168.98 um.
+#. On whole rows (0.27 um) and sites (0.054 um), H = 61.56 um and W = 169.128 um. The core is then 9,433.6 um², and
+   the slice starts at 51.9%, the nearest on the grid to 52% (one row less gives 52.3%).
+#. The die is 2 × 169.128 + 8.424 = 346.68 um wide and 2 × 61.56 + 50.22 = 173.34 um tall, exactly 2:1, with an area
+   of 0.0601 mm². The channel of 8.424 um is within the limit of 12 um.
+
+.. list-table:: Outline fixed at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - slice
+     - 169.128
+     - 61.56
+   * - die
+     - 346.68
+     - 173.34
+   * - band
+     - 346.68
+     - 50.22
+   * - channel between the slices of a row
+     - 8.424
+     - 61.56
+
+The runs up to s15 and t7 were built on the earlier outline of 168.048 × 61.02 um (die 344.52 × 172.26 um), in which
+the frozen netlist starts at 52.7%. The flow's settings move to the frozen outline with the next runs of both levels.
 
 Die and band
 ------------

@@ -217,6 +217,61 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 21 router
      - 56% utilization, 17,656 cells
      - `route.rst`
+   * - s12
+     - 3ceb9ac's flow with the old slice tree
+     - ``cfa_slice``
+     - global route, stopped
+     - -37.2 (global route)
+     - -186.0
+     - not run
+     - 0
+     - not run
+     - 16,603 cells
+     - `clock.rst`
+   * - s13
+     - s12's placement, trial of the new tree
+     - ``cfa_slice``
+     - global route
+     - -24.8 (global route)
+     - -554.2
+     - -2.0 (global route)
+     - 0
+     - not run
+     - 15,970 cells
+     - `clock.rst`
+   * - t6
+     - 3ceb9ac on the slice's s11 final views
+     - ``cfa``
+     - detailed route, stopped
+     - -49.0 (global route)
+     - -1,492.7
+     - -55.1 (global route)
+     - 0
+     - not run
+     - 58,435 cells
+     - `clock.rst`
+   * - s14
+     - 3ceb9ac
+     - ``cfa_slice``
+     - detailed route, stopped at 3,438 violations
+     - -4.0 (global route)
+     - -4.0
+     - +3.7 (global route)
+     - 0
+     - 3,438 router (stopped)
+     - 16,311 cells
+     - `clock.rst`
+   * - s14g
+     - s14 with the incremental route after repair
+     - ``cfa_slice``
+     - global route
+     - -24.0 (global route)
+     - -54.6
+     - -10.6 (global route)
+     - 0
+     - not run
+     - 16,311 cells
+     - `clock.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, and the routed slice is `cfa_slice_route.png`.

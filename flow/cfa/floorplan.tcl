@@ -133,7 +133,20 @@ proc ports_in_order {pattern} {
   return [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
 }
 
-# Spread pins evenly along one edge between two coordinates, and let place_pin snap each onto a track
+# Coordinate in um of the routing track of a layer nearest to a position along an edge. place_pin left M7 pins
+# between tracks, and the detailed router found no path to them (DRT-0255, run t7).
+proc track_position {layer edge position} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$edge eq "south" ? [$grid getGridX] : [$grid getGridY]}]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set index [expr {round(($position * $dbu - $origin) / double($pitch))}]
+  return [expr {($origin + $index * $pitch) / double($dbu)}]
+}
+
+# Spread pins evenly along one edge between two coordinates, each on the layer's nearest track
 proc place_edge_pins {names edge layer from to} {
   global die_width
   set depth 0.25
@@ -142,10 +155,11 @@ proc place_edge_pins {names edge layer from to} {
   set step [expr {($to - $from) / $count}]
   set position [expr {$from + $step / 2}]
   foreach name $names {
+    set track [track_position $layer $edge $position]
     switch $edge {
-      south { set location [list $position $depth] }
-      west { set location [list $depth $position] }
-      east { set location [list [expr {$die_width - $depth}] $position] }
+      south { set location [list $track $depth] }
+      west { set location [list $depth $track] }
+      east { set location [list [expr {$die_width - $depth}] $track] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     set position [expr {$position + $step}]
@@ -168,7 +182,8 @@ set control_pins [concat rst_n scan_en [ports_in_order scan_in*] [ports_in_order
 place_edge_pins $control_pins west $control_pin_layer [expr {$band_bottom + $margin}] [expr {$band_top - $margin}]
 
 # Clock at the southwest corner, from where it rises on M7 over u_slice0 to the band's west end
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_pin_x 0.25] -pin_size {0.032 0.5}
+place_pin -pin_name clk -layer $clock_pin_layer -location [list [track_position $clock_pin_layer south $clock_pin_x] 0.25] \
+  -pin_size {0.032 0.5}
 
 # Check that every port has a pin and no two pins share a spot
 set spots {}
