@@ -60,6 +60,34 @@ proc pin_center {bterm} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Count the signal pins whose centre is off their layer's routing tracks, across the tracks' direction
+proc pins_off_track {} {
+  set off {}
+  foreach bterm [signal_bterms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set grid [$::block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          lappend off [$bterm getName]
+          continue
+        }
+        if {[$layer getDirection] eq "VERTICAL"} {
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          set tracks [$grid getGridX]
+        } else {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          set tracks [$grid getGridY]
+        }
+        if {$centre ni $tracks} {
+          lappend off [$bterm getName]
+        }
+      }
+    }
+  }
+  return $off
+}
+
 proc signal_bterms {} {
   set terms {}
   foreach bterm [$::block getBTerms] {
@@ -363,6 +391,10 @@ if {$design eq "cfa_slice"} {
 } else {
   error "check_targets: no targets for $design"
 }
+
+# Every signal pin on a track of its layer, or the detailed router may find no path to it (DRT-0255)
+set off_track [pins_off_track]
+verdict "pins on tracks" [expr {[llength $off_track] == 0}] "[llength $off_track] signal pins off their layer's tracks: [lrange $off_track 0 4]"
 
 if {$failures} {
   error "check_targets: $failures targets missed in $design $stage"
