@@ -69,3 +69,7 @@ set route_adjustments {M2 0.1 M3 0 M4 0.1 M5 0 M6 0.1 M7 0}
 # -55.1 ps of hold in the egress (run t6). The slice keeps the full route, which gave -4.0 ps of setup and +3.7 ps of
 # hold against -24.0 ps and -10.6 ps when incremental (runs s14 and s14g).
 set grt_repair_incremental 1
+
+# Pad the top's leaves up to the median on the routed clock nets only, because at the 90th percentile 1,010 pads
+# raised the mean arrival from 512.7 to 579.1 ps and the latest from 601.6 to 632.2 ps (run t7)
+set clock_pad_quantile 0.5
