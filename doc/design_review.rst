@@ -50,8 +50,9 @@ of the plan, and rows S1 and S2 from writing the specification. All ten testbenc
      - The correction may take cycles 2 and 3, and each beat's merges are composed into a registered map that
        updates the table one cycle later. The point latency stays at 5 cycles. As built, the correction fits cycle 2
        with all compares made at once and a lane-order chain of one-hot picks.
-     - placed timing of the root table (run t3, +100.4 ps; the routed slack waits for the top's detailed route),
-       ``+test=merges`` (merges within one beat, in consecutive beats and in every beat), ``+test=random``
+     - timing of the root table, +100.4 ps placed (run t3) and +36.4 ps on global routes with the clock tree
+       propagated (run t7), ``+test=merges`` (merges within one beat, in consecutive beats and in every beat),
+       ``+test=random``
    * - R5
      - Eight record-store macros are 8 × 16.72 = 134 um wide and their pin channels need about 26 um more, 160 um
        against the 156 um east of the band's center. A 33 um band holds one row, and BINS of 9 or more needs a fifth
@@ -61,8 +62,8 @@ of the plan, and rows S1 and S2 from writing the specification. All ten testbenc
        macro per record word and one pair per drain beat, in two rows at the band's east end, clear of the east
        slices' pins. At BINS = 16 the record store is ten macros in five mirrored pairs, and the slice places a pin on
        every free M5 track, so the east slices' data pins end at 202.2 um and the store's halo starts at 204.2 um.
-     - the floorplan check in CI (``make check-targets``, run t3), the placed layout picture; the top's global route
-       with the store in two rows had no overflow (run t5)
+     - the floorplan check in CI (``make check-targets``, run t3, with every pin on a routing track since t8), the
+       placed layout picture; the top's global route with the store in two rows had no overflow (runs t5 to t8)
    * - R6
      - The table held the identity only when a batch opened, and the clearing drain runs before any batch, so in a
        four-state simulation its roots and ``pt_tready`` are unknown after reset. Banks behind clock gates get no

@@ -272,6 +272,28 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - not run
      - 16,311 cells
      - `clock.rst`
+   * - t7
+     - eda5bd9 on the slice's s14 global-route views
+     - ``cfa``
+     - detailed route, stopped by DRT-0255 on pins off their tracks
+     - -4.2 (global route)
+     - -9.1
+     - -4.6 (global route)
+     - 0
+     - not run
+     - 58,810 cells
+     - `clock.rst`
+   * - t8
+     - 190eae7 on the slice's s15 global-route views
+     - ``cfa``
+     - detailed route, stopped after its first iteration
+     - -5.0 (global route)
+     - -22.9
+     - -22.4 (global route)
+     - 0
+     - 44,365 router (first iteration)
+     - 59,753 cells
+     - `clock.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, and the routed slice is `cfa_slice_route.png`.

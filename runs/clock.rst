@@ -92,3 +92,104 @@ router.
      - 307.1
      - 121.6
      - latest register 327.3 ps, macros 40 to 100 ps early
+
+Runs s14 and s15
+----------------
+
+Run s14 took the new tree through global route with every slice port buffered at placement: -4.0 ps of setup and
++3.7 ps of hold at global route, with the registers' late arrivals from about 290 to 339.5 ps. Its detailed route
+stood at 3,438 violations after five iterations, 2,900 of them in the pin corner (x 150 to 170 um, y 45 to 61 um),
+and was stopped. Run s15 buffers only the ports that hold repair leaves bare (135 of them), after hold repair.
+
+.. list-table:: Slice s15 (commit 8dd92ac), SS, func mode
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold (ps)
+     - Clock arrivals (ps)
+   * - clock tree and repair (estimate)
+     - +34.3
+     - +7.9
+     - mean 252.9, latest 291.2
+   * - first global route, before pads
+     - not kept
+     - not kept
+     - mean 270.2, latest 332.7
+   * - global route after 187 pads and repair
+     - +10.6
+     - -3.0
+     - mean 298.7, latest 332.0
+
+Top runs t6 to t8
+-----------------
+
+The top's tree script already copied large gates and padded early leaves (run t5). It now splits a gate's registers
+also by their spread (30 um), times the slices against the mean arrival of their flip-flops that the slice's views
+give, keeps repair off the clock nets, and pads routed leaves in ``4_2_balance`` like the slice.
+
+.. list-table:: Top clock arrivals at SS, registers of both levels (a slice's counted at its clock pin plus the mean
+   insertion of its flip-flops)
+   :header-rows: 1
+
+   * - Run and stage
+     - Mean (ps)
+     - Spread (ps)
+     - Latest (ps)
+     - Setup WNS / hold (ps)
+   * - t5 global route
+     - 477.6
+     - 411.8
+     - 624.7
+     - -164.7 / -134.7
+   * - t6 global route (s11 views, full route after repair)
+     - 533.0
+     - 114.3
+     - 599.0
+     - -49.0 / -55.1
+   * - t7 first global route, before pads
+     - 512.7
+     - 138.0
+     - 601.6
+     - not kept
+   * - t7 global route after 1,010 pads to the 90th percentile
+     - 579.1
+     - 106.1
+     - 632.2
+     - -4.2 / -4.6
+   * - t8 first global route, before pads
+     - 521.7
+     - 163.0
+     - 628.5
+     - not kept
+   * - t8 global route after 122 pads to the median
+     - 534.2
+     - 139.7
+     - 640.0
+     - -5.0 / -22.4
+
+In t6 the full global route after repair moved the egress's clock nets and left -55.1 ps of hold there
+(``u_egress.return_status`` to ``u_egress.buffer_user[7]``), so the top now routes only the repaired nets after
+repair. The slice keeps the full route, which gave -4.0 ps and +3.7 ps against -24.0 ps and -10.6 ps incremental
+(s14 and s14g).
+
+The remaining misses are the late leaves at the east end: the record store's write data and the egress arrive up to
+640.0 ps after the clock pin, against a limit of 595 ps, about 120 ps after the band's west half. Pads can only delay
+early leaves, so they trade skew against insertion. The next tree needs a faster branch from the band's centre to
+its east end.
+
+The detailed route of t7 stopped in its first iteration:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net pt_tdata[12] in worker of routeBox ( 23940 0 ) ( 27930 3990 ).
+
+``place_pin`` had left 453 of the top's signal pins between the tracks of their layer (``pt_tdata[12]`` on M7 spans
+x 26.728 to 26.760 um, between the tracks at 26.704 and 26.768 um). The floorplan now places every edge pin on its
+nearest track, and the target check fails on a pin that is not.
+
+With its pins on tracks, the detailed route of t8 passed the south edge and ended its first iteration after 18:51
+minutes with 44,365 violations (peak memory 19.9 GB). The top's cells take about 8,200 um² of the band's 13,700 um²
+outside the record store, about 60%, and the GRT had no overflow. The run was stopped there to free the machine for
+the slice's finish and sign-off, so the top has no routed database and no GDS. Where the violations lie was not
+read, because the first report is written after the fifth iteration.

@@ -32,6 +32,9 @@ set clock_block_views {}
 # Global route after repair: all nets again, or only the repaired ones
 set grt_repair_incremental 0
 
+# Detailed route iterations
+set route_iterations 25
+
 set flow_lib_dir [file dirname [info script]]
 source $flow_lib_dir/platform.tcl
 source $flow_lib_dir/checks.tcl

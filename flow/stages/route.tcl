@@ -9,9 +9,13 @@ if {![grt::have_routes]} {
 
 # Route on the signal layers, with the thread count that flow.tcl pins
 set_routing
-# Stop after 25 iterations, because the slice's last few violations took over ten minutes an iteration from the 50th
-# on; what is left is reported here and judged by sign-off
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
+# Stop after route_iterations iterations, because the slice's last few violations took over ten minutes an iteration
+# from the 50th on. What is left is reported here and judged by sign-off. ROUTE_ITERATIONS sets fewer for a trial.
+set iterations $route_iterations
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
 
 # Check antennas and opens on the routed wires
