@@ -73,7 +73,8 @@ of the plan, and rows S1 and S2 from writing the specification. All ten testbenc
      - The table resets to the identity. The clearing drain walks labels in plain order and starts a few cycles after
        the slices leave reset. A clock gate in front of a bank with a reset value is enabled during reset.
      - the four-state reset simulation (``make check-four-state``, passes), ``+test=reset``, ``+test=clear`` (every
-       label after a reset); the testbench on netlists from random and all-ones states is not run yet
+       label after a reset); the testbench on the slice's netlists from three random starts and all ones
+       (sign-off's gatesim, run s15, passes since the assertions wait for the first reset)
    * - R7
      - 937 − 470 − 28 = 439 ps was counted from the clock pin, which seemed to leave nothing after a clock tree of
        400 to 500 ps for the egress registers' output and the route to the pin.
@@ -81,7 +82,9 @@ of the plan, and rows S1 and S2 from writing the specification. All ten testbenc
      - No change. Port budgets count from the mean clock arrival, so the insertion cancels. The egress registers sit
        by the east edge, each slice's clock pin is at the middle of its band edge and the insertion target is about
        450 ps.
-     - sign-off port timing of ``ob_`` and ``pt_`` at SS and FF, the skew and insertion check
+     - sign-off port timing of ``ob_`` and ``pt_`` at SS and FF, the skew and insertion check; the slice's port
+       registers sit within 46.9 ps of the mean at every corner (sign-off's clocks check, run s15), the top's wait
+       for its routed database
    * - R8
      - The registers that the plan names add up to about 3,500 flip-flops in the top before the fold, the sequencer,
        the configuration, the bin boundaries and the status, about 4,500 in all.
@@ -94,7 +97,8 @@ of the plan, and rows S1 and S2 from writing the specification. All ten testbenc
        and egress reads were timed about 22 ps short.
      - low
      - Both macro types are derated 10%, and the figures that rest on them are marked as estimates.
-     - sign-off's constraint check at both levels
+     - sign-off's constraint check at both levels (the slice's passes, run s15; the top's waits for its routed
+       database)
    * - R10
      - The platform's model of ``fakeregfile_128x64`` is a single-port model that ORs each write into the old word,
        so a clear would never clear.

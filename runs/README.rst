@@ -272,6 +272,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - not run
      - 16,311 cells
      - `clock.rst`
+   * - s15
+     - 8dd92ac, route capped at 10 iterations by ROUTE_ITERATIONS
+     - ``cfa_slice``
+     - GDS, extracted
+     - +20.3
+     - 0
+     - +7.9 SS, -0.4 FF
+     - 0
+     - 800 router
+     - 55% utilization, 16,430 cells
+     - `clock.rst`
    * - t7
      - eda5bd9 on the slice's s14 global-route views
      - ``cfa``

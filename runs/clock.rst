@@ -120,6 +120,35 @@ and was stopped. Run s15 buffers only the ports that hold repair leaves bare (13
      - +10.6
      - -3.0
      - mean 298.7, latest 332.0
+   * - routed and extracted
+     - +20.3 (TNS 0)
+     - +7.9, and -0.4 at FF
+     - mean 282.0, latest 310.4
+
+The route of s15 was capped at 10 iterations (``ROUTE_ITERATIONS=10``) to leave time for its sign-off, and ended at
+800 violations (10,764 after the first iteration, 1,038 after the ninth). The same run to 25 iterations had reached
+712 after the eleventh and was taking eight minutes an iteration. Almost all of them lie in the pin corner, x = 150 to
+170 um and y = 50 to 61 um, where the slice's 460 pins, their hold buffers and the 135 port buffers meet.
+
+Sign-off of s15 (``signoff run signoff/cfa_slice.toml``, in parts and then whole) now passes gate-level simulation
+from all-ones and random starts, clocks (port registers within 46.9 ps of the mean, clock slew at TT within 60 ps),
+electrical port buffers, equivalence with the clock gate copies, IR drop (0.91% on VSS) and power (80.3 mW). Open:
+
+.. list-table:: Slice s15 sign-off misses
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - routing
+     - 800 router violations, 66 shorts, in the pin corner
+   * - lvs
+     - the same 66 shorts
+   * - drc
+     - M4.AUX.3 (10), M4.S.1 (4), M4.S.2 (44), M5.S.2 (10), V4.S.1-2-3 (10) in the pin corner
+   * - slack
+     - hold -0.4 ps at FF in func (1 endpoint), -9.3 ps at FF in shift on ``pt_x`` and ``pt_y`` (26 endpoints)
+   * - electrical
+     - one pin at 0.3245 ns against the 0.32 ns slew limit at SS
 
 Top runs t6 to t8
 -----------------

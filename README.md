@@ -8,14 +8,20 @@ on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns
 
 ![Routed slice](runs/cfa_slice_route.png)
 
-The picture is the routed slice (run s11): ten record macros in five mirrored pairs along the south edge, the
-accumulate logic in front of them and in the pin channels, the pins on the north edge.
+The picture is the routed slice (run s15): ten record macros in five mirrored pairs along the south edge, the
+accumulate logic in front of them and in the pin channels, the pins at the east end of the north edge.
 
-**The design is not signed off.** The slice is routed and has a GDS (run s11), and its sign-off run ends SIGNOFF OPEN: 21 checks pass and
-six (gate-level simulation, routing, LVS, slack, clocks, electrical) stand in `signoff/pending` with their causes. The top is built through global routing (run t5) on the slice's views, and misses setup and hold
-there because its clock tree, balanced on placement estimates, does not hold once its nets are routed
-(`runs/top_route.rst`). The top has no routed database, GDS or sign-off run yet. Each figure below names its run;
-`runs/README.rst` names each run's commit.
+**The design is not signed off.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is
+derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um. The runs
+below are still built on the earlier outline of 168.048 x 61.02 um (die 344.52 x 172.26 um).
+
+The slice (run s15, with the new clock trees, per-word select registers and port buffers) is routed to a GDS with
+800 router violations left in its pin corner, and meets setup at SS by +20.3 ps once extracted. Its sign-off passes
+gate-level simulation, clocks, equivalence, IR drop and power, and leaves routing, LVS, DRC, slack (hold, at most
+9.3 ps) and one slew open, each in `signoff/pending`. The top reaches detailed routing (t8) with its pins on the
+routing tracks, after the detailed route of t7 stopped on pins that were not. t8 was stopped after its first
+iteration, so the top has no GDS or sign-off run yet. Each figure below names its run, and `runs/README.rst` names
+each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,22 +29,29 @@ there because its clock tree, balanced on placement estimates, does not hold onc
 | End-of-batch marker to last output beat | at most 1,100 cycles | 668 | bench `+test=workload` |
 | Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four lanes (assertion) | every bench run |
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion) | every bench run |
-| Slice setup slack at SS | not negative | -115.0 ps (total -1,255.3 ps), extracted | s11 |
-| Slice hold slack at SS and FF | not negative | +8.5 ps SS, -24.2 ps FF, extracted | s11 |
-| Slice routing | no violation | 21 router violations after 25 iterations | s11 |
-| Top setup slack at SS | not negative | -16.6 ps after its tree, -164.7 ps at global route | t5 |
-| Top hold slack at SS and FF | not negative | +0.1 ps after its tree, -134.7 ps at global route | t5 |
-| Slice starting utilization | 52% | 52.2% | s11 |
-| Channel between slices of a row | at most 12 um | 8.4 um | t5 |
-| Die outline | 2:1, long side east-west | 344.52 x 172.26 um (not frozen) | t5 |
-| Scan chains | at most 700 flops | slice 535, top 588 | s11, t5 |
-| SLVT share of cells | at most 35% | slice 0.6%, top 0.2% | s11, t5 |
-| Cells per slice (estimate) | about 22,000 | 17,656 as routed | s11 |
-| Top's own cells (estimate) | about 17,000 | 54,821 at global route | t5 |
-| Clock insertion delay | under 595 ps | 526.2 ps after the tree, 624.7 ps at global route | t5 |
-| Clock skew across both levels | at most 100 ps | about 100 ps after the tree (slice registers 427 to 503 ps, top 467 mean, 526 latest), 411.8 ps of spread at global route | t5 |
-| Static IR drop | 1% slice, 2% top | slice 0.94% (6.6 mV) at 80.5 mW; top not run | s11 |
-| DRC, LVS | no class beyond a stock block's | slice DRC clean beyond the stock classes, LVS 4 shorts (the router's); top not run | s11 |
+| Slice setup slack at SS | not negative | +20.3 ps, extracted (+10.6 ps at global route) | s15 |
+| Slice hold slack at SS and FF | not negative | +7.9 ps SS, -0.4 ps FF in func; -9.3 ps FF in shift on `pt_x` and `pt_y` inputs; extracted | s15 |
+| Slice routing | no violation | 800 router violations after a route capped at 10 iterations, 66 of them shorts, in the pin corner | s15 |
+| Top setup slack at SS | not negative | -5.0 ps (total -22.9 ps) at global route | t8 |
+| Top hold slack at SS and FF | not negative | -22.4 ps at global route | t8 |
+| Slice starting utilization | 52% | 52.7% of the frozen netlist on the pre-freeze outline; 51.9% on the frozen outline | s15 |
+| Channel between slices of a row | at most 12 um | 8.4 um | t8 |
+| Die outline | 2:1, long side east-west | 346.68 x 173.34 um fixed at RTL freeze; runs on 344.52 x 172.26 um | s15, t8 |
+| Scan chains | at most 700 flops | slice 542, top 588 | s15, t8 |
+| SLVT share of cells | at most 35% | slice 0.1%, top 0.2% | s15, t8 |
+| Cells per slice (estimate) | about 22,000 | 16,430 as routed | s15 |
+| Top's own cells (estimate) | about 17,000 | 59,753 at global route | t8 |
+| Clock insertion delay | under 595 ps | 640.0 ps at global route (east end of the band) | t8 |
+| Clock skew across both levels | at most 100 ps | 139.7 ps of spread at global route, a slice's flip-flops counted at its pin plus their mean insertion | t8 |
+| Static IR drop | 1% slice, 2% top | slice 0.91% VSS, 0.77% VDD at 80.3 mW; top not run | s15 |
+| DRC, LVS | no class beyond a stock block's | slice DRC has five rule classes beyond the stock ones (M4 and M5 spacing, V4 spacing, M4 bends) at the router's violations, LVS 66 shorts; top not run | s15 |
+
+## RTL freeze
+
+The RTL is frozen at commit 3ceb9ac. Its last changes answered sign-off reports of run s11: the assertions wait for
+the first reset (gate-level simulation from all-ones starts), and the slice registers its forwarding and drain
+selects once for each word (setup on `clear_beat_q` and `take_hold`). From here on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
 
 ## Tools
 
@@ -64,10 +77,10 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make cfa_slice-place` | slice synthesized, floorplanned, scan-stitched and placed (`build/cfa_slice/3_place.odb`) |
-| `make cfa_slice-cts` | slice clock tree with setup and hold repair |
+| `make cfa_slice-cts` | slice clock tree with setup and hold repair, then pads on the leaves that come early once routed (`4_2_balance`) |
 | `make cfa_slice-views` | slice LEF abstract and Liberty for SS, TT and FF |
 | `make cfa_slice-grt`, `make cfa_slice-route`, `make cfa_slice-final` | slice global route, detailed route, and fill, GDS, netlist and SPEF |
-| `make cfa_slice-views_final` | the routed slice's LEF abstract and Liberty for SS, TT and FF, one corner a session |
+| `make cfa_slice-views_grt`, `make cfa_slice-views_final` | the slice's LEF abstract, Liberty for SS, TT and FF and the mean clock insertion of its flip-flops, one corner a session, on its global routes or once extracted |
 | `make cfa-final` | top to GDS on the routed slice's views (`SLICE_VIEWS=views` builds on the placed slice's) |
 | `make check-flat`, `make check-clock` | flat timing of every top-slice bus segment, and clock skew and insertion across both levels |
 | `make signoff` | both levels to GDS, `signoff` on each, and every own check |
@@ -95,15 +108,18 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- The slice's sign-off run (s11) fails the checks listed in `signoff/pending`, each with its figure and cause. The top
-  has no sign-off run, because it has no routed database or GDS yet.
-- The top's clock tree (t5) meets insertion and skew on placement estimates, but its trunk and branch nets come out
-  longer once routed, and at global route the arrivals spread over 411.8 ps. The tree must be balanced on its own
-  routed nets, with the trunk on a fixed M7 route (`runs/top_route.rst`).
-- The slice's detailed route stops after 25 iterations with a few violations left in the pin channels' mouths
-  (`runs/route.rst`). Its clock spread is 76.0 ps on its own, against 100 ps across both levels.
-- RTL freeze is not declared, so the outline (344.52 x 172.26 um) is not frozen. The top's timing at global route may
-  still call for RTL changes.
+- The slice's latest sign-off run and the top's missing one are listed row by row in `signoff/pending`, each with its
+  figure and cause.
+- The layouts are built on the outline from before RTL freeze (168.048 x 61.02 um slices), on which the frozen
+  netlist starts at 52.7%. The flow's settings move to the frozen outline (169.128 x 61.56 um) with the next runs.
+- The top's clock misses both limits on global-route parasitics: the leaves at the east end (fold and egress) arrive
+  at up to 632.2 ps against 595 ps, and the spread across both levels is 106.1 ps (run t7). Pads can only delay the
+  early leaves, so the late east branches need a faster route from the band's centre (`runs/clock.rst`).
+- The top's detailed route ended its first iteration at 44,365 violations (t8) and was stopped, so the top has no
+  GDS. Where they lie is not yet read; the band's cells fill about 60% of its room outside the record store.
+- The slice's detailed route leaves violations in the pin corner, where about 460 pins, their hold buffers and the
+  port buffers meet within 25 um of the edge (`runs/clock.rst`). Spreading the pins along more of the edge is the
+  next step, within the room that the record store leaves in the east slices.
 - The flat timing and clock checks across both levels (`make check-flat`, `make check-clock`) and the bus plan's
   slack columns wait for the routed top. Both checks have run only on stand-in netlists made from the placed levels.
 - Eight of 50 mutants survive at the slice level (`signoff run signoff/cfa_slice.toml --only mutants`), within the
@@ -121,14 +137,15 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
   this case (the specification, section Passes).
 - The four request stations of the drain carry the same bits, and synthesis merges them into one register that drives
   all four slices. The plan asks for one station next to each slice's pins, and the flow does not place the lane and
-  data stations next to the slice pins either (`doc/bus_plan.rst`).
+  data stations next to the slice pins either (`doc/bus_plan.rst`). A kept process for each station, as the slice's
+  select registers now have, keeps such copies apart; that RTL change after freeze has this item as its reason.
 - The configuration bus (`cfg_bound`) has no station: one register in the bin-bounds unit drives all four slices
   as a single-cycle path. The top's reset register (t3 placement) stands about 290 um from the `rst_n` pin, which
   also feeds the `ob_tvalid` register directly.
 - The slice's clock pin stands behind the record store in the east slices, so the top's clock route to it must pass
   between or over the store's macros.
-- The top's clock script copies every clock gate with more than 24 registers. Sign-off's equivalence check has not
-  yet been run on a netlist with those copies.
+- Both levels copy large clock gates. Sign-off's equivalence check passes on the slice's netlist with its copies
+  (s15), and has not yet been run on the top's.
 - The four-state reset simulation runs the RTL in Icarus from an all-unknown start with idle inputs. Icarus cannot
   run `$past`, so the run drops the one assertion block that uses it (the drain alignment check in `cfa.sv`), and
   it elaborates `cfa_beat_add` with Yosys first, since Icarus has no packed-array parameters. The scan shift
