@@ -130,9 +130,12 @@ The route of s15 was capped at 10 iterations (``ROUTE_ITERATIONS=10``) to leave 
 712 after the eleventh and was taking eight minutes an iteration. Almost all of them lie in the pin corner, x = 150 to
 170 um and y = 50 to 61 um, where the slice's 460 pins, their hold buffers and the 135 port buffers meet.
 
-Sign-off of s15 (``signoff run signoff/cfa_slice.toml``, in parts and then whole) now passes gate-level simulation
+Sign-off of s15 (``signoff run signoff/cfa_slice.toml``, in three parts side by side and then whole with
+``--record``) passes 21 checks, among them gate-level simulation
 from all-ones and random starts, clocks (port registers within 46.9 ps of the mean, clock slew at TT within 60 ps),
-electrical port buffers, equivalence with the clock gate copies, IR drop (0.91% on VSS) and power (80.3 mW). Open:
+electrical port buffers, equivalence with the clock gate copies, IR drop (0.91% on VSS) and power (80.3 mW). The
+whole run ended ``SIGNOFF FAIL cfa_slice (not signed off): 21 passed; failed: record; open: routing, drc, lvs, slack,
+electrical``, the record failure being the stale pending row of the figures that the run recorded. Open:
 
 .. list-table:: Slice s15 sign-off misses
    :header-rows: 1
