@@ -134,8 +134,9 @@ Sign-off of s15 (``signoff run signoff/cfa_slice.toml``, in three parts side by 
 ``--record``) passes 21 checks, among them gate-level simulation
 from all-ones and random starts, clocks (port registers within 46.9 ps of the mean, clock slew at TT within 60 ps),
 electrical port buffers, equivalence with the clock gate copies, IR drop (0.91% on VSS) and power (80.3 mW). The
-whole run ended ``SIGNOFF FAIL cfa_slice (not signed off): 21 passed; failed: record; open: routing, drc, lvs, slack,
-electrical``, the record failure being the stale pending row of the figures that the run recorded. Open:
+run with ``--record`` failed only on the stale pending row of the figures that it recorded. Run again with that row
+removed, it ended ``SIGNOFF OPEN cfa_slice (not signed off): 22 passed; open: routing, drc, lvs, slack,
+electrical``. Open:
 
 .. list-table:: Slice s15 sign-off misses
    :header-rows: 1

@@ -17,10 +17,9 @@ below are still built on the earlier outline of 168.048 x 61.02 um (die 344.52 x
 
 The slice (run s15, with the new clock trees, per-word select registers and port buffers) is routed to a GDS with
 800 router violations left in its pin corner, and meets setup at SS by +20.3 ps once extracted. Its whole sign-off
-run (`signoff run signoff/cfa_slice.toml --record`) passes 21 checks, gate-level simulation, clocks, equivalence, IR
-drop and power among them, and leaves routing, LVS, DRC, slack (hold, at most 9.3 ps) and electrical (one slew)
-open, each in `signoff/pending`. That run ended SIGNOFF FAIL only on the pending row of the record check, which the
-run itself cleared by recording s15's figures, and the row is gone. The top reaches detailed routing (t8) with its pins on the
+run ends `SIGNOFF OPEN cfa_slice (not signed off): 22 passed; open: routing, drc, lvs, slack, electrical`. Gate-level
+simulation, clocks, equivalence, IR drop and power pass, and the open checks (routing, DRC and LVS in the pin
+corner, hold of at most 9.3 ps, one slew) stand in `signoff/pending`. The top reaches detailed routing (t8) with its pins on the
 routing tracks, after the detailed route of t7 stopped on pins that were not. t8 was stopped after its first
 iteration, so the top has no GDS or sign-off run yet. Each figure below names its run, and `runs/README.rst` names
 each run's commit.
