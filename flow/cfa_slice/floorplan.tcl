@@ -89,6 +89,12 @@ if {$pin_x < $clock_x + 1.0} {
   error "floorplan: pins reach the clock pin"
 }
 
+# Cap the density under the pins, so their registers and hold buffers leave the router room
+set core_top [expr {double([$core yMax]) / $units}]
+set core_east [expr {double([$core xMax]) / $units}]
+create_blockage -region [list [expr {$pin_x - 2.0}] [expr {$core_top - $pin_strip_depth}] $core_east $core_top] \
+  -max_density $pin_strip_density
+
 # Taps and end caps, with rows cut around the macros
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

@@ -5,9 +5,10 @@ set vt_list {LVT SLVT RVT}
 set macros {fakeregfile_128x64}
 
 # Outline and macro rows
-# The outline gives 52% starting utilization (cells and macros over the core) at BINS = 16, on whole sites and rows
-set die_width 168.048
-set die_height 61.02
+# The outline at RTL freeze gives 51.9% starting utilization (cells and macros over the core) at BINS = 16, on
+# whole sites and rows
+set die_width 169.128
+set die_height 61.56
 set core_margin 2.16
 set macro_halo 1.0
 set macro_end_space 11.0
@@ -17,6 +18,11 @@ set macro_end_space 11.0
 set pin_layer M5
 set pin_pitch 0.048
 set pin_east_margin 1.0
+
+# Cap the cell density under the pins, because the input registers' hold buffers filled that strip to 79% and the
+# router left 580 of its 800 violations there (run s15)
+set pin_strip_depth 10.0
+set pin_strip_density 40
 
 # Power grid
 set strap_width 0.12

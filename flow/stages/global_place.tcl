@@ -10,6 +10,13 @@ set_routing
 remove_buffers
 global_placement -density $place_density -timing_driven
 
+# Drop the partial blockages, which guide only the global placer, because the detailed placer takes them as closed
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Chains by location, ending on the scan ports
 stitch_scan_chains
 check_constraints
