@@ -17,9 +17,12 @@ puts [format "clock: slice flip-flops %.1f to %.1f ps after its clock pin, clock
 
 # Give every large or spread clock gate copies, one for each group of nearby registers, then size each for its
 # registers. The span keeps each gated net short, because on global routes of run t5 a gate whose 18 registers
-# spread over the band took 196 ps.
+# spread over the band took 196 ps. A span and a leaf cluster of 20 um, against 30, cut the arrivals' spread on
+# routed clock nets from 163.0 to 100.8 ps and the latest from 628.5 to 548.8 ps, on run t8's placement: the east
+# end's leaf nets and gate inputs took up to 143 and 128 ps a stage.
 set gate_group_size 24
-copy_clock_gates $gate_group_size 30.0
+set gate_span 20.0
+copy_clock_gates $gate_group_size $gate_span
 size_clock_gates
 
 # Take the record store's clock pins off the clock, because the tree builder would give them a macro tree of their
@@ -104,7 +107,7 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $gate_group_size \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_max_diameter $gate_span \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 30 \
   -repair_clock_nets

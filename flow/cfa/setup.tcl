@@ -15,10 +15,10 @@ foreach corner {SS TT FF} {
 }
 set clock_block_views [list cfa_slice $slice_views/cfa_slice_SS.clock]
 
-# Outline with the slices in its corners and the band between their rows. The die is 2:1 on whole rows (638)
-# and sites, so the core can fill it and hold the slices.
-set die_width 344.52
-set die_height 172.26
+# Outline at RTL freeze, with the slices in its corners and the band between their rows. The die is 2:1 on whole
+# rows (642) and sites, so the core can fill it and hold the slices.
+set die_width 346.68
+set die_height 173.34
 set max_slice_channel 12.0
 set min_band_height 40.0
 
