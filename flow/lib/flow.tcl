@@ -32,9 +32,8 @@ set clock_block_views {}
 # Global route after repair: all nets again, or only the repaired ones
 set grt_repair_incremental 0
 
-# Detailed route iterations, and those of the reroute at the violations left
+# Detailed route iterations
 set route_iterations 25
-set eco_iterations 10
 
 set flow_lib_dir [file dirname [info script]]
 source $flow_lib_dir/platform.tcl

@@ -2,7 +2,7 @@
 
 source flow/lib/flow.tcl
 
-load_stage 5_3_eco {SS FF}
+load_stage 5_2_route {SS FF}
 
 # Fill the rows with plain fillers, because a decap cell's metal placed after routing can break spacing to wires
 filler_placement [concat {*}[lmap vt $vt_list {list FILLER_ASAP7_75t_$vt_tag($vt) FILLERxp5_ASAP7_75t_$vt_tag($vt)}]]
