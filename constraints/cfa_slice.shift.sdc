@@ -35,8 +35,5 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-# Every input but the scan ports comes from a top station in this mode too, so its earliest change is the same
-# station's clock-to-output as in the functional mode
-set_input_delay {*}$outside -min 25 [get_ports {pt_* cfg_* dr_valid dr_label* dr_beat* rst_n}]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
