@@ -123,31 +123,31 @@ both columns the drain pins stand nearest the die's center line.
      - West slices (``u_slice0``, ``u_slice2``)
      - East slices (``u_slice1``, ``u_slice3``)
    * - drain data
-     - 159.8 to 167.0 um
-     - 177.5 to 184.7 um
+     - 161.4 to 168.1 um
+     - 178.5 to 185.2 um
    * - drain request
-     - 159.3 to 159.8 um
-     - 184.7 to 185.2 um
+     - 160.9 to 161.4 um
+     - 185.2 to 185.7 um
    * - lane
-     - 156.6 to 159.2 um
-     - 185.2 to 187.9 um
+     - 157.7 to 160.9 um
+     - 185.8 to 188.9 um
    * - configuration
-     - 142.8 to 156.5 um
-     - 187.9 to 201.7 um
+     - 143.9 to 157.6 um
+     - 189.0 to 202.8 um
    * - scan
-     - 142.3 to 142.7 um
-     - 201.8 to 202.1 um
+     - 143.4 to 143.8 um
+     - 202.8 to 203.2 um
    * - reset
-     - 142.3 um
-     - 202.2 um
+     - 143.4 um
+     - 203.2 um
    * - clock
-     - 84.0 um
-     - 260.5 um
+     - 84.5 um
+     - 262.1 um
 
-The south slices' pins lie on the band's south edge (y = 61.02 um) and the north slices' on its north edge
-(y = 111.24 um). The figures follow from the rule above at the current outline (slice 168.048 × 61.02 um, die
-344.52 × 172.26 um) and may move by a track after placement. The east slices' clock pins stand behind the record
-store, so the top's clock route to them passes between or over the store's macros.
+The south slices' pins lie on the band's south edge (y = 61.56 um) and the north slices' on its north edge
+(y = 111.78 um). The figures are the pins' centres in the floorplan of run t9, on the outline fixed at RTL freeze
+(slice 169.128 × 61.56 um, die 346.68 × 173.34 um). The east slices' clock pins stand behind the record store, so
+the top's clock route to them passes between or over the store's macros.
 
 Latency
 =======

@@ -630,7 +630,7 @@ Floorplan
 =========
 
 The die is a 2:1 rectangle, long side east-west. RTL freeze fixes it at 346.68 × 173.34 um (see Outline at RTL
-freeze). The runs so far are built on 344.52 × 172.26 um. The slices sit in a 2 × 2
+freeze), and runs s16 and t9 onwards are built on it. The slices sit in a 2 × 2
 array with the top's logic in a horizontal band about 50 um tall between the two rows, so that each slice faces the
 reduction.
 
@@ -656,11 +656,13 @@ reduction.
 Slice
 -----
 
-Each slice is 168.048 × 61.02 um. Its ten record macros stand along the outer edge (south for R0) in five mirrored
+Each slice is 169.128 × 61.56 um. Its ten record macros stand along the outer edge (south for R0) in five mirrored
 pairs whose pins face a shared channel, and each word's accumulate logic sits in front of its macro. All slice pins
 are on the edge that faces the band, grouped toward the die's center line, with the clock pin at the middle of that
 edge. A slice has 462 pins at BINS = 16. At one pin on every M5 track (0.048 um) that the power straps leave free,
-the data pins span about 25 um of the edge, so in the east slices they end west of the record store.
+the data pins span about 25 um of the edge, so in the east slices they end west of the record store. The input
+registers behind those pins need hold buffers, so the global placer is held to 40% density in the 10 um under the
+pins, which leaves the router room to reach them.
 
 The outline follows from the cell and macro area at 52% starting utilization, counted as standard cells and macros
 over the core:
@@ -731,15 +733,15 @@ be 4,895 / 0.52 = 9,413 um². The derivation is the one above, in five steps:
      - 8.424
      - 61.56
 
-The runs up to s15 and t7 were built on the earlier outline of 168.048 × 61.02 um (die 344.52 × 172.26 um), in which
-the frozen netlist starts at 52.7%. The flow's settings move to the frozen outline with the next runs of both levels.
+The runs up to s15 and t8 were built on the earlier outline of 168.048 × 61.02 um (die 344.52 × 172.26 um), in which
+the frozen netlist starts at 52.7%. Runs s16 and t9 are the first on the frozen outline.
 
 Die and band
 ------------
 
 The die width is twice the slice width plus the plain channel between the two slices of a row,
-2 × 168.048 + 8.424 = 344.52 um. The channel is within the limit of 12 um. The die height is twice the slice height
-plus the band, 2 × 61.02 + 50.22 = 172.26 um, which keeps the 2:1 ratio on whole rows.
+2 × 169.128 + 8.424 = 346.68 um. The channel is within the limit of 12 um. The die height is twice the slice height
+plus the band, 2 × 61.56 + 50.22 = 173.34 um, which keeps the 2:1 ratio on whole rows.
 
 The band holds, from west to east, the clock root and reset, the ingress and root table, the lane stations, the
 reduction at the center where the four drain buses meet, the record store and the egress. The record store has one
@@ -766,11 +768,11 @@ slices' pins.
      - 125.3 um
    * - that row and the 14 um egress strip
      - 139.3 um
-   * - east of the east slices' data pins, which end at 202.2 um from the west edge
-     - 344.52 − 202.2 = 142.3 um
+   * - east of the east slices' data pins, which end at about 203.3 um from the west edge
+     - 346.68 − 203.3 = 143.4 um
 
-The row of three pairs and the egress strip fit east of the east slices' data pins, with the store's 1 um halo
-starting at 204.2 um (run t3). The slice's clock pin, at the middle of its band edge, stands behind the record store,
+The row of three pairs and the egress strip fit east of the east slices' data pins, with the store starting at
+207.36 um (run t9). The slice's clock pin, at the middle of its band edge, stands behind the record store,
 and the top's clock route to it passes between or over the store's macros.
 
 The band's cells take about 2,700 um² at the estimate (4,500 scan flip-flops and 12,500 other cells at the averages
