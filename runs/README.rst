@@ -297,17 +297,28 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
    * - t8
      - 190eae7 on the slice's s15 global-route views
      - ``cfa``
-     - detailed route, stopped after its first iteration
-     - -5.0 (global route)
-     - -22.9
-     - -22.4 (global route)
+     - GDS, extracted; detailed route rerun from the kept global route; whole sign-off run
+     - -41.4 (-5.0 at global route)
+     - -1,151.6
+     - -29.1 SS, -28.8 FF (-22.4 at global route)
      - 0
-     - 44,365 router (first iteration)
+     - 4 router; 4 DRC rule classes beyond a stock block's
      - 59,753 cells
-     - `clock.rst`
+     - `clock.rst`, `frozen_outline.rst`
+   * - s16
+     - ad7f7fa
+     - ``cfa_slice``
+     - GDS, extracted; whole sign-off run
+     - -28.5 (-17.6 at global route)
+     - -296.7
+     - +7.7 SS, +1.1 FF
+     - 0
+     - 47 router; 2 DRC rule classes beyond a stock block's
+     - 54% utilization, 16,112 cells
+     - `frozen_outline.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
-`cfa_slice_place.png`, and the routed slice is `cfa_slice_route.png`.
+`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s15) and the routed top `cfa_route.png` (t8).
 
 `signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s15), whose record check compares
 later runs with it.

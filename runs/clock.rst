@@ -225,4 +225,5 @@ With its pins on tracks, the detailed route of t8 passed the south edge and ende
 minutes with 44,365 violations (peak memory 19.9 GB). The top's cells take about 8,200 um² of the band's 13,700 um²
 outside the record store, about 60%, and the GRT had no overflow. The run was stopped there to free the machine for
 the slice's finish and sign-off, so the top has no routed database and no GDS. Where the violations lie was not
-read, because the first report is written after the fifth iteration.
+read, because the first report is written after the fifth iteration. The route was later run again from t8's
+global route to the end (4 violations after 25 iterations) and finished to a GDS, as `frozen_outline.rst` records.
