@@ -6,23 +6,25 @@ table that follows merge tokens, and accumulates a 640-bit moment record per lab
 end of a batch it drains the slices, sums and folds the records into their roots, and sends one record per obstacle
 on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns).
 
-![Routed slice](runs/cfa_slice_route.png)
+![Routed top](runs/cfa_route.png)
 
-The picture is the routed slice (run s15): ten record macros in five mirrored pairs along the south edge, the
-accumulate logic in front of them and in the pin channels, the pins at the east end of the north edge.
+The picture is the routed top (run t8): the four slices in the die's corners (dark red, drawn as blocks), the band
+of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
+egress beside the east edge.
 
 **The design is not signed off.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is
-derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um. The runs
-below are still built on the earlier outline of 168.048 x 61.02 um (die 344.52 x 172.26 um).
+derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um. Runs s16
+and t9 onwards are built on it; t8 and earlier on 168.048 x 61.02 um (die 344.52 x 172.26 um).
 
-The slice (run s15, with the new clock trees, per-word select registers and port buffers) is routed to a GDS with
-800 router violations left in its pin corner, and meets setup at SS by +20.3 ps once extracted. Its whole sign-off
-run ends `SIGNOFF OPEN cfa_slice (not signed off): 22 passed; open: routing, drc, lvs, slack, electrical`. Gate-level
-simulation, clocks, equivalence, IR drop and power pass, and the open checks (routing, DRC and LVS in the pin
-corner, hold of at most 9.3 ps, one slew) stand in `signoff/pending`. The top reaches detailed routing (t8) with its pins on the
-routing tracks, after the detailed route of t7 stopped on pins that were not. t8 was stopped after its first
-iteration, so the top has no GDS or sign-off run yet. Each figure below names its run, and `runs/README.rst` names
-each run's commit.
+Both levels have now been taken to GDS and through a whole sign-off run. The slice (run s16, frozen outline) routes
+with 47 router violations left, against 800 in s15, after the strip under its pins was held to 40% density in
+global placement. Its sign-off run ends `SIGNOFF FAIL cfa_slice (not signed off): 20 passed; failed: sdc, record;
+open: routing, drc, lvs, slack, electrical`, with -28.5 ps of setup at SS once extracted. The top (run t8, on s15's
+views) routes with 4 router violations left, and its first whole sign-off run passes gate-level simulation,
+equivalence with the clock gate copies, crossings, placement, the grid, IR drop and power. It misses setup by
+41.4 ps and hold by 29.1 ps, and DRC and LVS have classes beyond a stock block's (`runs/frozen_outline.rst`). Each
+miss stands in `signoff/pending` with its figure and cause. Each figure below names its run, and `runs/README.rst`
+names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,22 +32,24 @@ each run's commit.
 | End-of-batch marker to last output beat | at most 1,100 cycles | 668 | bench `+test=workload` |
 | Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four lanes (assertion) | every bench run |
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion) | every bench run |
-| Slice setup slack at SS | not negative | +20.3 ps, extracted (+10.6 ps at global route) | s15 |
-| Slice hold slack at SS and FF | not negative | +7.9 ps SS, -0.4 ps FF in func; -9.3 ps FF in shift on `pt_x` and `pt_y` inputs; extracted | s15 |
-| Slice routing | no violation | 800 router violations after a route capped at 10 iterations, 66 of them shorts, in the pin corner | s15 |
-| Top setup slack at SS | not negative | -5.0 ps (total -22.9 ps) at global route | t8 |
-| Top hold slack at SS and FF | not negative | -22.4 ps at global route | t8 |
-| Slice starting utilization | 52% | 52.7% of the frozen netlist on the pre-freeze outline; 51.9% on the frozen outline | s15 |
-| Channel between slices of a row | at most 12 um | 8.4 um | t8 |
-| Die outline | 2:1, long side east-west | 346.68 x 173.34 um fixed at RTL freeze; runs on 344.52 x 172.26 um | s15, t8 |
-| Scan chains | at most 700 flops | slice 542, top 588 | s15, t8 |
-| SLVT share of cells | at most 35% | slice 0.1%, top 0.2% | s15, t8 |
-| Cells per slice (estimate) | about 22,000 | 16,430 as routed | s15 |
-| Top's own cells (estimate) | about 17,000 | 59,753 at global route | t8 |
-| Clock insertion delay | under 595 ps | 640.0 ps at global route (east end of the band) | t8 |
-| Clock skew across both levels | at most 100 ps | 139.7 ps of spread at global route, a slice's flip-flops counted at its pin plus their mean insertion | t8 |
-| Static IR drop | 1% slice, 2% top | slice 0.91% VSS, 0.77% VDD at 80.3 mW; top not run | s15 |
-| DRC, LVS | no class beyond a stock block's | slice DRC has five rule classes beyond the stock ones (M4 and M5 spacing, V4 spacing, M4 bends) at the router's violations, LVS 66 shorts; top not run | s15 |
+| Slice setup slack at SS | not negative | -28.5 ps extracted (-17.6 ps at global route); s15 +20.3 ps | s16 |
+| Slice hold slack at SS and FF | not negative | +7.7 ps SS, +1.1 ps FF in func; -14.8 ps SS in shift at `scan_in[3]`; extracted | s16 |
+| Slice routing | no violation | 47 router violations after 25 iterations, at the record macros' north edges | s16 |
+| Top setup slack at SS | not negative | -41.4 ps extracted (total -1,151.6 ps), reset register to the root table's gate enables | t8 |
+| Top hold slack at SS and FF | not negative | -29.1 ps SS, -28.8 ps FF extracted, at the egress | t8 |
+| Top routing | no violation | 4 router violations after 25 iterations | t8 |
+| Inter-level bus segments, flat extracted timing | not negative | setup at least +68.8 ps; hold at least +5.3 ps but drain data of `u_slice2`, -1.2 ps at FF | t8 with s15 |
+| Slice starting utilization | 52% | 51.9% on the frozen outline | s16 |
+| Channel between slices of a row | at most 12 um | 8.4 um | t8, t9 |
+| Die outline | 2:1, long side east-west | 346.68 x 173.34 um fixed at RTL freeze | s16, t9 |
+| Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
+| SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
+| Cells per slice (estimate) | about 22,000 | 16,112 as routed | s16 |
+| Top's own cells (estimate) | about 17,000 | 59,753 as routed | t8 |
+| Clock insertion delay | under 595 ps | 596.0 ps at SS, flat extracted across both levels | t8 with s15 |
+| Clock skew across both levels | at most 100 ps | 180.8 ps of global skew at SS, flat extracted (the slices' macros are clocked early on purpose) | t8 with s15 |
+| Static IR drop | 1% slice, 2% top | slice passes at 80.0 mW; top passes at 54.4 mW | s16, t8 |
+| DRC, LVS | no class beyond a stock block's | slice: M5.S.2 and V4.S.1-2-3 at one spot, 5 shorts; top: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts | s16, t8 |
 
 ## RTL freeze
 
@@ -109,20 +113,25 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- The slice's latest sign-off run and the top's missing one are listed row by row in `signoff/pending`, each with its
-  figure and cause.
-- The layouts are built on the outline from before RTL freeze (168.048 x 61.02 um slices), on which the frozen
-  netlist starts at 52.7%. The flow's settings move to the frozen outline (169.128 x 61.56 um) with the next runs.
-- The top's clock misses both limits on global-route parasitics: the leaves at the east end (fold and egress) arrive
-  at up to 632.2 ps against 595 ps, and the spread across both levels is 106.1 ps (run t7). Pads can only delay the
-  early leaves, so the late east branches need a faster route from the band's centre (`runs/clock.rst`).
-- The top's detailed route ended its first iteration at 44,365 violations (t8) and was stopped, so the top has no
-  GDS. Where they lie is not yet read; the band's cells fill about 60% of its room outside the record store.
-- The slice's detailed route leaves violations in the pin corner, where about 460 pins, their hold buffers and the
-  port buffers meet within 25 um of the edge (`runs/clock.rst`). Spreading the pins along more of the edge is the
-  next step, within the room that the record store leaves in the east slices.
-- The flat timing and clock checks across both levels (`make check-flat`, `make check-clock`) and the bus plan's
-  slack columns wait for the routed top. Both checks have run only on stand-in netlists made from the placed levels.
+- The latest whole sign-off run of each level is listed row by row in `signoff/pending`, each with its figure and
+  cause: the slice's from s16, the top's from t8 (on the earlier outline and s15's views).
+- Top timing (t8, extracted): setup from the registered reset `rst_n_q` to the root table's clock gate enables
+  misses by 41.4 ps, and hold at the egress's output registers by 29.1 ps. The flow's repair stops at global route,
+  where t8 read -5.0 and -22.4 ps. Two scripted ECO stages on the routed slice were tried and dropped: a reroute at
+  the router's last violations did not converge, and a repair on the extracted routes followed by an incremental
+  reroute crashed the detailed router (`runs/frozen_outline.rst`). The last violations are therefore not yet fixed
+  by ECO.
+- Top DRC (t8): the via stacks from the M8 mesh down to the band's M5 straps leave M6 pads as tall as the 1.6 um M8
+  strap (M6.W.2, 235) and short of V7 enclosure (V7.M7.EN.1, 84). The grid's connection from M5 to M8 needs its
+  via arrays cut to the M6 width limit. LVS finds 21 shorts, part of them the slice's own shorts seen through its
+  pins.
+- The top's clock: at SS the global skew across both levels is 180.8 ps and the insertion 596.0 ps (t8, flat
+  extracted), against 100 and 595 ps. Gate copies and leaf clusters of 20 um instead of 30 cut the spread on routed
+  clock nets from 163.0 to 100.8 ps on t8's placement; run t9 is the first top built with them.
+- Slice setup came out at -28.5 ps in s16 (+20.3 ps in s15) on the macro read data of word 0 into its accumulator,
+  and its shift-mode hold at `scan_in[3]` at -14.8 ps. Run s17 repairs hold to the shift mode's zero input budget.
+- The slice's last 47 router violations lie at the north edges of the record macros (x 50 to 57, 90 and 107 um),
+  where nets cross over the abutted macro backs between pin channels.
 - Eight of 50 mutants survive at the slice level (`signoff run signoff/cfa_slice.toml --only mutants`), within the
   check's bars. Six change only the enables of record macros in words whose data is not used at that time (an extra
   read, or a second clear of a word already drained), one drops the top bit of a bin's increment and one a digit of
@@ -146,7 +155,7 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 - The slice's clock pin stands behind the record store in the east slices, so the top's clock route to it must pass
   between or over the store's macros.
 - Both levels copy large clock gates. Sign-off's equivalence check passes on the slice's netlist with its copies
-  (s15), and has not yet been run on the top's.
+  (s15, s16) and on the top's (t8).
 - The four-state reset simulation runs the RTL in Icarus from an all-unknown start with idle inputs. Icarus cannot
   run `$past`, so the run drops the one assertion block that uses it (the drain alignment check in `cfa.sv`), and
   it elaborates `cfa_beat_add` with Yosys first, since Icarus has no packed-array parameters. The scan shift
