@@ -39,10 +39,6 @@ set place_repair_timing 1
 # Scan
 set scan_chains 4
 
-# Repair hold to the shift mode's input budget of 0 ps, below the functional mode's 25 ps, because the shift-mode
-# sign-off found pt_x and pt_y 9.3 ps short (run s15) and scan_in 14.8 ps short (run s16)
-set hold_input_min 0
-
 # Global routing
 # Keep every vertical track, because the channel between the two macros of a pair needs all of them for the
 # macros' pins

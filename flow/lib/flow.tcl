@@ -35,9 +35,6 @@ set grt_repair_incremental 0
 # Detailed route iterations
 set route_iterations 25
 
-# Minimum input delay that hold repair uses in place of the functional SDC's, where a test mode's is lower
-set hold_input_min {}
-
 set flow_lib_dir [file dirname [info script]]
 source $flow_lib_dir/platform.tcl
 source $flow_lib_dir/checks.tcl
@@ -96,13 +93,6 @@ proc scan_enable_low {} {
   set port [get_ports -quiet scan_en]
   if {[llength $port]} {
     set_case_analysis 0 $port
-  }
-}
-
-# Give every input the hold budget of the setting for the repair that follows
-proc apply_hold_input_min {} {
-  if {$::hold_input_min ne ""} {
-    set_input_delay {*}$::outside -min $::hold_input_min [all_inputs -no_clocks]
   }
 }
 

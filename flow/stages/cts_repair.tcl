@@ -16,7 +16,6 @@ repair_design
 scan_enable_low
 repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
 scan_enable_free
-apply_hold_input_min
 repair_timing -hold -hold_margin 8 -max_utilization $repair_max_utilization
 
 # Run hold repair a second time, because one call stops at its iteration limit with input port paths still short

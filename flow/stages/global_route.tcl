@@ -36,7 +36,7 @@ repair_design -slew_margin 20 -cap_margin 10
 scan_enable_low
 repair_timing -setup -setup_margin 0 -max_utilization $repair_max_utilization
 scan_enable_free
-apply_hold_input_min
+
 repair_timing -hold -hold_margin 8 -max_utilization $repair_max_utilization
 buffer_bare_ports BUFx2_ASAP7_75t_L
 foreach net $clock_nets {
