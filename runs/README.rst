@@ -316,6 +316,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 47 router; 2 DRC rule classes beyond a stock block's
      - 54% utilization, 16,112 cells
      - `frozen_outline.rst`
+   * - s17
+     - ac42b62, from s16's clock tree
+     - ``cfa_slice``
+     - GDS, extracted
+     - -48.3 (-34.5 at global route)
+     - -490.5
+     - +1.1 SS, -16.7 FF
+     - 0
+     - 20 router
+     - 16,752 cells
+     - `frozen_outline.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s15) and the routed top `cfa_route.png` (t8).

@@ -165,8 +165,38 @@ hold in shift -14.8 ps at ``scan_in[3]``. The sdc check failed on the shift SDC 
    mean clock arrival at SS (min at most 0, max at least 2)
 
 The specification's limits hold the slice's shift-mode inputs to a minimum delay of 0, so the 25 ps of s16 was
-taken out again. The flow instead repairs hold to that budget (``hold_input_min`` in the slice's setup), which run
-s17 is the first to use.
+taken out again. The flow does not read the shift SDC, so s16's layout is what the flow builds with either.
+
+Hold repair to the shift budget (s17)
+-------------------------------------
+
+Run s17 started from s16's clock tree and repaired hold with every input at the shift mode's minimum delay of 0
+instead of the functional 25 ps. It cost more than it gained, and the setting was taken out again:
+
+.. list-table:: s16 against s17, extracted at SS unless noted
+   :header-rows: 1
+
+   * - Figure
+     - s16
+     - s17
+   * - Pin strip at global route
+     - 45%, 447 hold buffers
+     - 65%, 994 hold buffers
+   * - Cells
+     - 16,112
+     - 16,752
+   * - Setup WNS, TNS (ps)
+     - -28.5, -296.7
+     - -48.3, -490.5
+   * - Hold at FF in func (ps)
+     - +1.1
+     - -16.7
+   * - Router violations after 25 iterations
+     - 47
+     - 20
+
+The shift-mode hold misses on the slice's inputs therefore stay open (in s16, ``scan_in[3]`` to the SI pin of
+``u_multiply_xx.carry_q[20]``, -14.8 ps at SS).
 
 Top clock spans (t9)
 --------------------
