@@ -42,7 +42,7 @@ their registers.
      - 47 after the cap of 25 (17 to 66 over the last ten)
    * - Where the last violations lie
      - pin strip (580), macro channels (217)
-     - north edges of the record macros at x 50 to 57, 90 and 107 um
+     - the record macros' pin edges, in the channel of words 2 and 3 and by the north corners of words 5 and 6
 
 In shift mode the slice's ``pt_x`` and ``pt_y`` inputs missed hold by 9.3 ps at FF in s15, because the shift SDC gave
 every input a minimum delay of zero. Every slice input but ``scan_in`` and ``scan_en`` is driven by a top station in

@@ -34,7 +34,7 @@ names each run's commit.
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion) | every bench run |
 | Slice setup slack at SS | not negative | -28.5 ps extracted (-17.6 ps at global route); s15 +20.3 ps | s16 |
 | Slice hold slack at SS and FF | not negative | +7.7 ps SS, +1.1 ps FF in func; -14.8 ps SS in shift at `scan_in[3]`; extracted | s16 |
-| Slice routing | no violation | 47 router violations after 25 iterations, at the record macros' north edges | s16 |
+| Slice routing | no violation | 47 router violations after 25 iterations, at the record macros' pin edges | s16 |
 | Top setup slack at SS | not negative | -41.4 ps extracted (total -1,151.6 ps), reset register to the root table's gate enables | t8 |
 | Top hold slack at SS and FF | not negative | -29.1 ps SS, -28.8 ps FF extracted, at the egress | t8 |
 | Top routing | no violation | 4 router violations after 25 iterations | t8 |
@@ -130,8 +130,8 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
   clock nets from 163.0 to 100.8 ps on t8's placement; run t9 is the first top built with them.
 - Slice setup came out at -28.5 ps in s16 (+20.3 ps in s15) on the macro read data of word 0 into its accumulator,
   and its shift-mode hold at `scan_in[3]` at -14.8 ps. Run s17 repairs hold to the shift mode's zero input budget.
-- The slice's last 47 router violations lie at the north edges of the record macros (x 50 to 57, 90 and 107 um),
-  where nets cross over the abutted macro backs between pin channels.
+- The slice's last 47 router violations lie at the record macros' pin edges, in the pin channel of words 2 and 3
+  (x 50 to 57 um) and by the north corners of words 5 and 6 (x 90 and 107 um).
 - Eight of 50 mutants survive at the slice level (`signoff run signoff/cfa_slice.toml --only mutants`), within the
   check's bars. Six change only the enables of record macros in words whose data is not used at that time (an extra
   read, or a second clear of a word already drained), one drops the top bit of a bin's increment and one a digit of
