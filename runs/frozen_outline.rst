@@ -165,7 +165,10 @@ hold in shift -14.8 ps at ``scan_in[3]``. The sdc check failed on the shift SDC 
    mean clock arrival at SS (min at most 0, max at least 2)
 
 The specification's limits hold the slice's shift-mode inputs to a minimum delay of 0, so the 25 ps of s16 was
-taken out again. The flow does not read the shift SDC, so s16's layout is what the flow builds with either.
+taken out again. The flow does not read the shift SDC, so s16's layout is what the flow builds with either. Run
+again with the committed constraints and ``--record``, the sign-off ended ``SIGNOFF OPEN cfa_slice (not signed
+off): 21 passed; open: routing, drc, lvs, slack, electrical``, with shift-mode hold at -19.5 ps (SS) and -15.9 ps
+(FF) on the input registers' D pins, from ``cfg_bound[216]`` to ``bound_q[216]`` the worst.
 
 Hold repair to the shift budget (s17)
 -------------------------------------

@@ -18,8 +18,8 @@ and t9 onwards are built on it; t8 and earlier on 168.048 x 61.02 um (die 344.52
 
 Both levels have now been taken to GDS and through a whole sign-off run. The slice (run s16, frozen outline) routes
 with 47 router violations left, against 800 in s15, after the strip under its pins was held to 40% density in
-global placement. Its sign-off run ends `SIGNOFF FAIL cfa_slice (not signed off): 20 passed; failed: sdc, record;
-open: routing, drc, lvs, slack, electrical`, with -28.5 ps of setup at SS once extracted. The top (run t8, on s15's
+global placement. Its sign-off run ends `SIGNOFF OPEN cfa_slice (not signed off): 21 passed; open: routing, drc, lvs,
+slack, electrical`, with -28.5 ps of setup at SS once extracted. The top (run t8, on s15's
 views) routes with 4 router violations left, and its first whole sign-off run passes gate-level simulation,
 equivalence with the clock gate copies, crossings, placement, the grid, IR drop and power. It misses setup by
 41.4 ps and hold by 29.1 ps, and DRC and LVS have classes beyond a stock block's (`runs/frozen_outline.rst`). Each
@@ -33,7 +33,7 @@ names each run's commit.
 | Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four lanes (assertion) | every bench run |
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion) | every bench run |
 | Slice setup slack at SS | not negative | -28.5 ps extracted (-17.6 ps at global route); s15 +20.3 ps | s16 |
-| Slice hold slack at SS and FF | not negative | +7.7 ps SS, +1.1 ps FF in func; -14.8 ps SS in shift at `scan_in[3]`; extracted | s16 |
+| Slice hold slack at SS and FF | not negative | +7.7 ps SS, +1.1 ps FF in func; -19.5 ps SS, -15.9 ps FF in shift on the input registers' D pins; extracted | s16 |
 | Slice routing | no violation | 47 router violations after 25 iterations, at the record macros' pin edges | s16 |
 | Top setup slack at SS | not negative | -41.4 ps extracted (total -1,151.6 ps), reset register to the root table's gate enables | t8 |
 | Top hold slack at SS and FF | not negative | -29.1 ps SS, -28.8 ps FF extracted, at the egress | t8 |
@@ -128,8 +128,10 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 - The top's clock: at SS the global skew across both levels is 180.8 ps and the insertion 596.0 ps (t8, flat
   extracted), against 100 and 595 ps. Gate copies and leaf clusters of 20 um instead of 30 cut the spread on routed
   clock nets from 163.0 to 100.8 ps on t8's placement; run t9 is the first top built with them.
-- Slice setup came out at -28.5 ps in s16 (+20.3 ps in s15) on the macro read data of word 0 into its accumulator,
-  and its shift-mode hold at `scan_in[3]` at -14.8 ps. Run s17 repairs hold to the shift mode's zero input budget.
+- Slice setup came out at -28.5 ps in s16 (+20.3 ps in s15) on the macro read data of word 0 into its accumulator.
+  In shift mode the input registers miss hold by up to 19.5 ps, because the flow repairs hold to the functional
+  mode's minimum input delay of 25 ps and the shift mode's is 0. Repairing to 0 (run s17) filled the pin strip with
+  994 hold buffers and cost 20 ps of setup and 18 ps of FF hold, so it was taken out again.
 - The slice's last 47 router violations lie at the record macros' pin edges, in the pin channel of words 2 and 3
   (x 50 to 57 um) and by the north corners of words 5 and 6 (x 90 and 107 um).
 - Eight of 50 mutants survive at the slice level (`signoff run signoff/cfa_slice.toml --only mutants`), within the
