@@ -331,5 +331,5 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s15) and the routed top `cfa_route.png` (t8).
 
-`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s15), whose record check compares
-later runs with it.
+`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s16, on the committed
+constraints), whose record check compares later runs with it.
