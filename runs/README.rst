@@ -305,6 +305,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 4 router; 4 DRC rule classes beyond a stock block's
      - 59,753 cells
      - `clock.rst`, `frozen_outline.rst`
+   * - t9
+     - 03963b1 on the slice's s16 global-route views
+     - ``cfa``
+     - detailed route, iteration 12 (292 violations after iteration 11), not finished
+     - -15.3 (global route)
+     - -84.7
+     - +4.1 (global route)
+     - 0
+     - not finished
+     - 56,808 cells
+     - `frozen_outline.rst`
    * - s16
      - ad7f7fa
      - ``cfa_slice``

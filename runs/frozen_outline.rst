@@ -246,4 +246,39 @@ Two changes were tried on t8's placement:
      - 548.8
      - 306
 
-t9 is the top on the frozen outline with the 20 um spans, on s16's global-route views.
+t9 is the top on the frozen outline with the 20 um spans, on s16's global-route views. At global route:
+
+.. list-table:: Top at global route, t8 against t9 (SS, clock sinks of both levels, a slice's counted at its clock
+   pin plus the mean insertion of its flip-flops)
+   :header-rows: 1
+
+   * - Figure
+     - t8
+     - t9
+   * - Clock arrivals before pads: mean, spread, earliest to latest flip-flop (ps)
+     - 521.7, 163.0, 465.4 to 628.5
+     - 497.2, 166.0, 453.0 to 596.3
+   * - Clock arrivals after pads and repair: mean, spread (ps)
+     - 534.2, 139.7
+     - 492.7, 127.9
+   * - Latest clock arrival after repair (ps)
+     - 640.0, fold write data
+     - 591.1, ``u_front.z_c2[16]``
+   * - Setup WNS, TNS (ps)
+     - -5.0, -22.9
+     - -15.3, -84.7
+   * - Hold WNS (ps)
+     - -22.4
+     - +4.1
+   * - Cells
+     - 59,753
+     - 56,808
+
+Both spreads count the record store's macros, which are driven to the registers' mean but came out up to 619.0 ps
+in t9. The latest leaf is now under the insertion limit of 595 ps, and hold at global route is met.
+
+t9's first detailed route was killed by the kernel's out-of-memory killer in its second iteration (21.99 GB, while
+a sign-off run, a slice ECO and a flat timing session shared the machine). Run again from its global route alone, it
+went 44,236, 16,325, 13,818, 4,293, 2,382, 1,676, 1,171, 758, 717, 624, 436 and 292 violations over iterations 0 to
+11, slower than t8, and its twelfth iteration had taken over 16 minutes, mostly on one thread, when the session's
+time ran out. t9 has no routed database, so the top's sign-off figures are still t8's.
