@@ -308,7 +308,7 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
    * - t9
      - 03963b1 on the slice's s16 global-route views
      - ``cfa``
-     - detailed route, iteration 12 (292 violations after iteration 11), not finished
+     - detailed route, stopped in iteration 13 (262 violations after iteration 12)
      - -15.3 (global route)
      - -84.7
      - +4.1 (global route)

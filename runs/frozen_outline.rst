@@ -279,6 +279,6 @@ in t9. The latest leaf is now under the insertion limit of 595 ps, and hold at g
 
 t9's first detailed route was killed by the kernel's out-of-memory killer in its second iteration (21.99 GB, while
 a sign-off run, a slice ECO and a flat timing session shared the machine). Run again from its global route alone, it
-went 44,236, 16,325, 13,818, 4,293, 2,382, 1,676, 1,171, 758, 717, 624, 436 and 292 violations over iterations 0 to
-11, slower than t8, and its twelfth iteration had taken over 16 minutes, mostly on one thread, when the run was
-stopped. t9 has no routed database, so the top's sign-off figures are still t8's.
+went 44,236, 16,325, 13,818, 4,293, 2,382, 1,676, 1,171, 758, 717, 624, 436, 292 and 262 violations over
+iterations 0 to 12, slower than t8 (135 after iteration 10). Iteration 12 alone took 26 minutes, most of it on one
+thread, and the run was stopped in iteration 13. t9 has no routed database, so the top's sign-off figures are still t8's.

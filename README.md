@@ -129,8 +129,8 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
   extracted), against 100 and 595 ps. Gate copies and leaf clusters of 20 um instead of 30 cut the spread on routed
   clock nets from 163.0 to 100.8 ps on t8's placement. Run t9, the first top built with them and on the frozen
   outline, reaches global route with its latest leaf at 591.1 ps, a spread of 127.9 ps with the record store's
-  macros counted, and hold met (+4.1 ps, setup -15.3 ps). Its detailed route converged more slowly than t8's (292
-  violations after 12 iterations) and was stopped, so it has no GDS yet.
+  macros counted, and hold met (+4.1 ps, setup -15.3 ps). Its detailed route converged more slowly than t8's (262
+  violations after iteration 12, against 39 in t8) and was stopped, so it has no GDS yet.
 - Slice setup came out at -28.5 ps in s16 (+20.3 ps in s15) on the macro read data of word 0 into its accumulator.
   In shift mode the input registers miss hold by up to 19.5 ps, because the flow repairs hold to the functional
   mode's minimum input delay of 25 ps and the shift mode's is 0. Repairing to 0 (run s17) filled the pin strip with
