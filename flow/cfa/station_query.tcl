@@ -28,6 +28,8 @@ proc driving_registers {net depth} {
   }
   return {}
 }
+# A register with a synchronous reset takes its D pin from an AND gate with the reset, as the drain data valid
+# station does, so an AND2 that leads to a single register is followed too
 proc loaded_registers {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -37,14 +39,21 @@ proc loaded_registers {net depth} {
       lappend found $inst
     } elseif {$depth > 0 && [is_repeater $inst]} {
       lappend found {*}[loaded_registers [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    } elseif {$depth > 0 && [string match AND2* [[$inst getMaster] getName]]} {
+      set behind [loaded_registers [[$inst findITerm Y] getNet] 1]
+      if {[llength $behind] == 1} {
+        lappend found {*}$behind
+      }
     }
   }
   return $found
 }
 
 # Station registers of every slice, each as an entry of register, pin x, pin y and bus. The query follows the nets
-# from the slice pins, so it finds the stations under any name that synthesis gives them.
-proc slice_stations {} {
+# from the slice pins, so it finds the stations under any name that synthesis gives them. Before repair every pin
+# must lead to exactly one register, and the placement's call stops otherwise; after repair a pin can sit behind
+# more buffers than the query follows.
+proc slice_stations {{exact 0}} {
   set stations {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "cfa_slice"} continue
@@ -75,6 +84,9 @@ proc slice_stations {} {
         }
       }
       puts "stations: $slice $bus, $found registers at $pins pins"
+      if {$exact && $found != $pins} {
+        error "stations: $slice $bus has $found station registers for $pins pins, one for each pin expected"
+      }
     }
   }
   return $stations

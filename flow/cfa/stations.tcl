@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/cfa/station_query.tcl
 
 # Find each slice's station registers with the slice pin that each serves
-set stations [slice_stations]
+set stations [slice_stations 1]
 set owners {}
 dict for {slice entries} $stations {
   foreach entry $entries {
