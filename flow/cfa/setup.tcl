@@ -80,6 +80,11 @@ set scan_chains 12
 # Leave the vertical layers whole as in the slice, since the record store's pins leave on M4 as the slice's macros' do
 set route_adjustments {M2 0.1 M3 0 M4 0.1 M5 0 M6 0.1 M7 0}
 
+# Where the root table's read multiplexers pack over 20 signal pins per square micron (x 20 to 60 um in the band),
+# hold back half of M2 and 40% of M3, because there the detailed router's last violations were M2 end-of-line and
+# shorts at pin access, 1,600 of 2,249 after five iterations (run t11r)
+set dense_pin_adjustments {10.0 20 {M2 0.5 M3 0.4}}
+
 # Route only the repaired nets after repair at global route, because a full route moved the clock nets and left
 # -55.1 ps of hold in the egress (run t6). The slice keeps the full route, which gave -4.0 ps of setup and +3.7 ps of
 # hold against -24.0 ps and -10.6 ps when incremental (runs s14 and s14g).

@@ -12,6 +12,41 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Hold back more of the lower layers in the bins where the cells' signal pins are densest, so that the nets passing
+# over them go up and the detailed router keeps room for pin access there. A block without the setting skips this.
+if {[info exists dense_pin_adjustments]} {
+  lassign $dense_pin_adjustments bin_size pin_limit layer_adjustments
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set bin [list [expr {int($x / ($bin_size * $units))}] [expr {int($y / ($bin_size * $units))}]]
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        incr count
+      }
+    }
+    dict incr pins $bin $count
+  }
+  set dense 0
+  dict for {bin count} $pins {
+    if {$count < $pin_limit * $bin_size * $bin_size} continue
+    lassign $bin column row
+    set box [list [expr {$column * $bin_size}] [expr {$row * $bin_size}] \
+      [expr {($column + 1) * $bin_size}] [expr {($row + 1) * $bin_size}]]
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+    }
+    puts [format "global_route: %d signal pins in %s um, lower layers held back" $count $box]
+    incr dense
+  }
+  puts "global_route: $dense bins of $bin_size um over $pin_limit signal pins per square micron"
+}
+
 # Route, stopping with an error on any overflow left. The detailed router's pin access is left to detailed routing,
 # because after the clock pads repair_timing crashed in it (signal 11 in FlexPA, from updateDirtyRoutes).
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
