@@ -37,6 +37,11 @@ set clock_pad_quantile 0.9
 set clock_balance_script {}
 set clock_block_views {}
 
+# Depth inside a macro's edge that the ECO stage keeps the layers above a violation clear of, when the detailed route
+# left a violation against the macro. The record macros leave M4 open for 0.1 um along their pin edge, and 0.35 um
+# also keeps the next via off their M4 obstruction (run s18g).
+set macro_edge_keepout 0.35
+
 # Global route after repair: all nets again, or only the repaired ones
 set grt_repair_incremental 0
 

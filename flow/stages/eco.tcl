@@ -145,6 +145,29 @@ set removed_cells [llength [lmap name [dict keys $cells_before] {
 puts "eco: [llength $changed_cells] cells new or resized, $removed_cells removed, [llength $moved_cells] changed in place or\
   master, [dict size $changed_nets] nets to route again"
 
+# Route again the nets that the detailed route left in violation against a macro, with the layers above the
+# violation kept off the macro's edge. Run s18's last violation was net1115's M5 wire laid along word 2's pin edge,
+# whose via came down into the open M4 strip beside the pins. A new guide alone laid it there again (s18f), and with
+# only the strip kept clear the via came down just inside it, onto the macro's obstruction (s18g).
+source flow/lib/macro_edges.tcl
+set route_report $report_dir/5_2_route.rpt
+set channel [open $route_report]
+set summary [read $channel]
+close $channel
+if {![regexp {router violations (\d+)} $summary -> route_violations]} {
+  error "eco: no router violation count in $route_report"
+}
+set edge_obstructions {}
+if {$route_violations > 0} {
+  set violation_report $report_dir/5_2_route_drc.rpt
+  if {![file exists $violation_report]} {
+    error "eco: no violation report $violation_report for the detailed route's $route_violations violations"
+  }
+  set edge_violations [macro_edge_violations $violation_report]
+  set edge_obstructions [clear_macro_edges $edge_violations $signal_layers $macro_edge_keepout 0.0 1000.0]
+  puts "eco: [llength $edge_violations] violations against macros, [llength $edge_obstructions] edge obstructions"
+}
+
 # Destroy the changed nets' wires, so that the routers take them as new
 dict for {name net} $changed_nets {
   set wire [$net getWire]
@@ -161,6 +184,24 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 }
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
+
+# Take the edge obstructions out again, and leave out of the count the violations against them alone, since those
+# go with them
+foreach obstruction $edge_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $edge_obstructions] && [file exists $report_dir/5_3_eco_drc.rpt]} {
+  set channel [open $report_dir/5_3_eco_drc.rpt]
+  set against 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:} $line] && [string match "*obstruction:*" $line]} {
+      incr against
+    }
+  }
+  close $channel
+  puts "eco: $against of $violations violations lie against the edge obstructions alone"
+  set violations [expr {$violations - $against}]
+}
 
 set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antennas.rpt]
 if {$antenna_nets} {
