@@ -493,6 +493,61 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 15,925 router (stopped)
      - 51,505 cells
      - `top_clock.rst`
+   * - s18g
+     - the edge step of c490bf7 tried alone on s18e's ECO database, four times (M5 kept 0.3 um inside and 0.15 um outside the whole pin edge, the same within 1 um of the violation, 0.1 um inside the whole edge, 0.35 um inside with a new guide)
+     - ``cfa_slice``
+     - detailed route of the edge step only, 3 to 4 iterations a trial; not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 13 (stopped), 7, 3, then 1 against the obstruction alone
+     - 16,363 cells
+     - `slice_closure.rst`
+   * - s18h
+     - c490bf7, on s18's detailed route
+     - ``cfa_slice``
+     - GDS, extracted; ECO stage with the edge step and whole sign-off run
+     - +8.6
+     - 0.0
+     - +22.4 SS, +4.5 FF (func); +18.6 SS, +7.1 FF (shift)
+     - 0
+     - 0 router
+     - 16,363 cells, 54%
+     - `slice_closure.rst`
+   * - t14a, t14b, t14c
+     - ca759cb's flow with routability-driven global placement (a), a 45% density cap over x 15 to 75 um of the band (b), two sites of padding on the multiplexer cells (c)
+     - ``cfa``
+     - placement; signal pins per 10 um bin
+     - +32.0, +9.9, +31.7 (placement)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - hottest bin 2,239, 2,364 and 2,234 pins (t13: 2,235)
+     - `top_closure.rst`
+   * - t14d
+     - 668a7a3's global route on t13's clock-balanced database
+     - ``cfa``
+     - global route
+     - -29.3 (global route)
+     - -1,229.5
+     - +6.2 (global route)
+     - 0
+     - not run
+     - 51,487 cells
+     - `top_closure.rst`
+   * - t14
+     - 668a7a3 (place to detailed route) and c490bf7 (ECO and finish), on t13's netlist and s18e's final views
+     - ``cfa``
+     - GDS, extracted; ECO stage; whole sign-off run
+     - +3.3
+     - 0.0
+     - +8.7 SS, +3.4 FF (func); +25.3 SS, +4.4 FF (shift)
+     - 0
+     - 0 router after iteration 12 (41 min, 11.0 GB)
+     - 51,432 cells, 88% of the band
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18) and the routed top `cfa_route.png` (t8).

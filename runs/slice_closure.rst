@@ -313,6 +313,81 @@ global route, given a new guide. ``net1115`` was rerouted so, and the ECO's deta
 then 1 violation from iteration 5 to 25, the same M4 spacing to word 2's macro at (46.38, 21.17) um. The step did
 not remove the violation and was taken out of the stage again; the run was stopped before its sign-off.
 
+Runs s18g and s18h: the macro edge kept clear
+---------------------------------------------
+
+The DEF of s18e shows where ``net1115`` goes wrong. The net leaves its driver at x 81.6 um for sinks on both sides
+of words 1 and 2, and one sink stands in the channel east of word 2 (x 57.7 um). Its global-route guide runs that
+branch down M5 in the gcell column from x 46.17 to 46.74 um, which straddles word 2's pin edge at x 46.482 um. The
+tracks east of the edge carry the macro's own pin access, so the detailed router laid the wire on the last M5
+track over the macro:
+
+::
+
+   NEW M5 ( 46476 21180 ) ( * 36204 )
+   NEW M4 ( 46476 21180 ) ( 48141 * )
+
+The record macro leaves M4 open for 0.1 um along its pin edge, between its 24 nm pins, and the via at x 46.476 um
+comes down into that strip beside the pins. A new guide alone (s18f) gave the net the same column and the same
+wire.
+
+s18g tried, on s18e's ECO database, keeping M5 off the edge with an obstruction while the net was routed again,
+a few iterations each:
+
+.. list-table:: Edge obstruction trials on s18e's ECO database (s18g)
+   :header-rows: 1
+
+   * - M5 kept clear
+     - Violations
+     - What was left
+   * - 0.3 um inside and 0.15 um outside, whole pin edge
+     - 13 after iteration 3 (stopped)
+     - not read
+   * - the same, within 1 um of the violation
+     - 7 after 3
+     - the net moved along the edge to y 29.1 um with the same spacing miss; the macro's own pin access on M5
+       outside the edge shorted the obstruction
+   * - 0.1 um inside, whole edge
+     - 3 after 3
+     - the via came down just inside the strip, onto the macro's M4 obstruction
+   * - 0.35 um inside, whole edge, new guide
+     - 1 after 4
+     - only ``read_data[20]``'s M5 wire against the obstruction's edge, which goes with the obstruction
+
+The ECO stage now takes the last detailed route's violations against a macro, keeps the layers above each
+violation 0.35 um inside that macro's edge (``macro_edge_keepout``), gives the net a new guide, routes it with
+the repair's nets, and then removes the obstructions and leaves violations against them alone out of its count.
+s18h ran the stage so on s18's detailed route (c490bf7, 4 threads):
+
+::
+
+   macro_edges: M5 kept off the east edge of g_word\[2\].u_word.u_regfile.u_macro (46.132 2.160 46.482 35.760) for net net1115
+   eco: 1 violations against macros, 1 edge obstructions
+   eco: 0 of 0 violations lie against the edge obstructions alone
+   eco: 0 violations left by the router
+
+.. list-table:: s18e and s18h (extracted, SS)
+   :header-rows: 1
+
+   * - Figure
+     - s18e
+     - s18h
+   * - Router violations
+     - 1
+     - 0
+   * - Setup WNS (ps)
+     - +8.6
+     - +8.6
+   * - Hold func SS / FF (ps)
+     - +22.7 / +4.5
+     - +22.4 / +4.5
+   * - Hold shift SS / FF (ps)
+     - not read from the stage
+     - +18.6 / +7.1
+
+The abstract is the same file as s18e's, and the timing views differ from s18e's by less than 0.01 ps, so the top
+routed on s18e's views (t14) is judged with s18h's.
+
 What was not checked
 --------------------
 

@@ -1,0 +1,161 @@
+Top detailed route on the frozen outline (t14)
+==============================================
+
+Every top detailed route since t9 converged slowly at the west end of the band. After iteration 10, t11r had 671 of
+its 749 violations in the bins from x 30 to 60 um and y 80 to 100 um, t9 323 of 436, and even t8, which ended at 4,
+126 of 135. The violations there were M2 end-of-line keep-out and shorts at pin access.
+
+Cause
+-----
+
+Counting signal pins in 10 um bins on t13's global route shows that the hot bins are not full of cells but of pins:
+
+::
+
+   bin 30 80: pins 2235 area% 48 place 12
+   bin 30 90: pins 2211 area% 49 place 12
+   bin 40 90: pins 2202 area% 48 place 7
+   bin 50 90: pins 2199 area% 49 place 15
+
+The columns are signal pins, square microns of cells in the 100 um² bin, and placement-repair buffers. The box from
+x 30 to 60 um and y 80 to 100 um holds 1,088 OA33x2 cells (seven pins each), 318 OR3x1, 277 AND4x1 and 131 AND5x1,
+which are the root table's four read multiplexers, at about 22 pins per square micron against 18 to 19 elsewhere in
+the band. The earlier record of t11r blamed the 462 repair buffers of the wider box, but the hottest bins hold only
+7 to 12 of them. t8 had the same bins at 2,071 to 2,156 pins. The top's global route held back only 10% of M2 and
+none of M3, so it filled the lower layers over the multiplexers with nets passing by, and the detailed router had
+no room left for their pin access.
+
+Placement trials (t14a to t14c)
+-------------------------------
+
+Three placements from t13's floorplan tried to spread the multiplexers, judged by the hottest bin after placement:
+
+.. list-table:: Placement trials
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hottest bin (signal pins)
+     - Setup at placement (ps)
+   * - t13
+     - none
+     - 2,235
+     - +38.8
+   * - t14a
+     - routability-driven global placement
+     - 2,239
+     - +32.0
+   * - t14b
+     - 45% density cap over x 15 to 75 um of the band
+     - 2,364 (at x 80 um)
+     - +9.9
+   * - t14c
+     - two sites of padding on the multiplexer cells
+     - 2,234
+     - +31.7
+
+The global placer left the routability mode off (the same placement as without it), the padding only moves cells in
+legalization, and the density cap pushed the whole cloud east of its box. None spread the pins.
+
+Fix at global route
+-------------------
+
+The global route now counts signal pins in 10 um bins and, in every bin over 20 pins per square micron, holds back
+half of M2 and 40% of M3 (``dense_pin_adjustments`` in flow/cfa/setup.tcl). On t14 that took eight bins:
+
+::
+
+   global_route: 2235 signal pins in 30.0 80.0 40.0 90.0 um, lower layers held back
+   ...
+   global_route: 8 bins of 10.0 um over 20 signal pins per square micron
+
+A trial on t13's clock-balanced database (t14d) routed with no overflow. t14 then ran the committed flow from
+global placement on t13's netlist and s18e's final views, with 4 threads up to the global route and 8 for the
+detailed route, ECO and finish.
+
+.. list-table:: Violations after each detailed-route iteration
+   :header-rows: 1
+
+   * - Iteration
+     - t8 (earlier outline)
+     - t9
+     - t11r
+     - t14
+   * - 0
+     - 37,372
+     - 37,686
+     - 40,166
+     - 36,121
+   * - 1
+     - 14,259
+     - 15,938
+     - 17,617
+     - 10,370
+   * - 3
+     - 3,722
+     - 4,239
+     - 5,862
+     - 932
+   * - 5
+     - 1,074
+     - 1,676
+     - 2,249
+     - 34
+   * - 8
+     - 314
+     - 707
+     - 884
+     - 21
+   * - 11
+     - 80
+     - 292
+     - 623
+     - 11
+   * - end
+     - 4 after 25
+     - stopped
+     - stopped
+     - 0 after 12
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:53:10, elapsed time = 00:41:40, memory = 9063.33 (MB), peak = 10955.41 (MB)
+   route: 0 violations left by the router
+
+The route took 41 minutes and 11.0 GB, against 1 h 53 min and 22.0 GB for t8.
+
+ECO and finish
+--------------
+
+.. list-table:: t14 at SS (func) and FF
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold func SS / FF (ps)
+     - Hold shift SS / FF (ps)
+     - Note
+   * - global route
+     - +2.4
+     - +2.4 (SS)
+     - not read
+     - no overflow, 51,427 cells; check-clock passes (SS: skew 80.9 ps, insertion 511.5 ps)
+   * - detailed route, extracted
+     - -8.9
+     - +8.7 / +2.0
+     - +25.3 / +3.0
+     - 0 router violations
+   * - ECO stage
+     - +9.0 (repair's estimate)
+     - +8.7 / +3.4
+     - +25.3 / +4.4
+     - 14 cells new or resized, 31 nets routed again, 0 router violations
+   * - final, extracted
+     - +3.3
+     - +8.7 / +3.4
+     - +25.3 / +4.4
+     - 51,432 cells, 88% of the band
+
+The finish was run a second time after the slice's GDS of s18h replaced s18e's, since the first finish had merged
+s18e's.
