@@ -7,10 +7,10 @@ cfa_slice,core_area_um2,9433.61
 cfa_slice,die_area_um2,10411.5
 cfa_slice,excepted_endpoints,0
 cfa_slice,exceptions,2
-cfa_slice,hold_slack_ns,0.004534
+cfa_slice,hold_slack_ns,0.00454
 cfa_slice,period_ns,0.937
-cfa_slice,power_mw,80.4403
-cfa_slice,setup_slack_ns,0.008604
+cfa_slice,power_mw,80.4404
+cfa_slice,setup_slack_ns,0.008557
 cfa_slice,synth_cells,14486
 cfa_slice,timed_endpoints,10766
-cfa_slice,wire_length_um,159319
+cfa_slice,wire_length_um,159332
