@@ -37,6 +37,10 @@ set clock_pad_quantile 0.9
 set clock_balance_script {}
 set clock_block_views {}
 
+# Buffer that the ECO stage puts in front of the farther half of a net's loads when the net is still over the slew
+# limit after repair
+set slew_split_buffer BUFx4_ASAP7_75t_L
+
 # Depth inside a macro's edge that the ECO stage keeps the layers above a violation clear of, when the detailed route
 # left a violation against the macro. The record macros leave M4 open for 0.1 um along their pin edge, and 0.35 um
 # also keeps the next via off their M4 obstruction (run s18g).

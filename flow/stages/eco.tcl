@@ -78,6 +78,12 @@ set setup_margin 5
 set hold_margin 3
 scan_enable_free
 repair_design
+
+# Split the loads of each net that is still over the slew limit, because repair_design changes no routed net whose
+# extracted wire makes the slew: the root table's select nets and the bin bounds to the far slices reached 0.37 ns
+# there (run t14, 31 nets found and none changed). The farther half of the loads gets a buffer at its centre.
+source flow/lib/slew_split.tcl
+split_slow_nets $slew_split_buffer
 scan_enable_low
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
