@@ -1002,7 +1002,9 @@ and the top's clock route to it passes between or over the store's macros.
 
 Each slice's stations (lane, drain request, drain data and reset) are placed by the flow after global placement and
 before repair, in a box of the band beside that slice's pin group. The flow finds them from the slice pins through at
-most two inverters or buffers, so any name that synthesis gives them serves. The box spans the group's pins and 3 um
+most two inverters or buffers, and through the AND gate of a register's synchronous reset, so any name that
+synthesis gives them serves. The placement stops unless every slice pin of a station bus leads to exactly one
+register. The box spans the group's pins and 3 um
 on either side, the registers stand in pin order in the rows nearest the slice, and they fill half of the box's
 width. A station register that drives more than one slice stays where global placement put it.
 
@@ -1011,6 +1013,12 @@ pins' landing strip (60 um wide, 12 um deep, ending 10 um east of the last point
 global placement, because about 2,200 hold buffers of the ingress filled it. The root table's read multiplexer cells
 (``OA33x2``, ``OR3x1``, ``AND4x1`` and ``AND5x1``) carry one site of padding on each side in detailed placement,
 because they stood at 3.8 cells and 28 pins a square micron.
+
+Neither setting spread the multiplexers' pins, and t11's detailed route still left most of its violations over
+them. The global route therefore holds back half of M2 and 40% of M3 in every 10 um bin with more than 20 signal pins
+a square micron, so that the nets passing over such a bin go up and the detailed router keeps the lower layers for
+pin access. About eight bins at the band's west end qualify. With this, run t14's detailed route ended with no
+violation after 12 iterations, where t8's still had 4 after 25.
 
 The band's cells take about 2,700 um² at the estimate (4,500 scan flip-flops and 12,500 other cells at the averages
 above) and the record store 3,611 um², about 36% of the band's 17,300 um². The first synthesis of the top at

@@ -159,3 +159,54 @@ ECO and finish
 
 The finish was run a second time after the slice's GDS of s18h replaced s18e's, since the first finish had merged
 s18e's.
+
+Sign-off of t14
+---------------
+
+t14's whole sign-off run (on s18h's slice GDS and views, whose sign-off passed) failed on two checks of its own.
+Every other failing check (macros, routing, drc, lvs, slack, clocks, levels, record) failed only because its pending
+row, written from t8, no longer named a miss:
+
+::
+
+   FAIL  ir           0 of 2 items passed, 633 s
+           fail drop/VDD: 6.3293 % (at most 2), 44.3 mV at u_slice3 (261.78, 142.56)
+           fail drop/VSS: 6.2006 % (at most 2), 43.4 mV at u_slice1 (261.972, 30.784)
+   OPEN  electrical   7 of 13 items passed, 180 s
+           fail slew/func/SS: 70 pins over; worst _60913_/B 0.3696 ns (at most 0.32), _87209_/B 0.3694 ns (at most 0.32)
+
+The drop is new because each slice now counts with its own passing run's 80.4 mW (374.1 mW in all), where t8's
+sign-off had the slices at 0 W. The four worst nodes are the four slices' own, at each slice's centre, and the worst
+top cells are the record store macros at 0.691 V. Which part of the 44 mV lies in the top's M5-to-M8 stacks into
+the slices' straps, and which in the analysis's single node for each slice, has not been read.
+
+The slew misses lie on 31 nets: two root table select nets (``net5804`` from a ``BUFx10`` to 66 loads, 31 pins over,
+and ``net5597``, 10 pins) and the far slice pins of the bin bounds (``cfg_bound``, an ``INVx2`` to four slices) and of
+their buffers. The ECO stage's ``repair_design`` found them on the extracted route and changed none (31 nets found,
+none resized or buffered, in a separate session on t14's final database). The stage now splits each such net,
+putting a ``BUFx4`` in front of the farther half of its loads at their centre.
+
+check-clock on t14 with s18h, both extracted, passes at every corner:
+
+::
+
+   global skew 82.1 (limit 100)
+   insertion delay 501.9 (limit below 595)
+
+check-flat fails on one segment, -2.2 ps of setup at SS in func from ``u_slice1``'s last chain flip-flop to the port
+``scan_out[17]``, which has no station. Every station, reset and configuration segment meets setup by at least
+192.2 ps, and every bus segment meets hold by at least 7.3 ps (drain data of ``u_slice0`` at FF).
+
+Run t14f
+--------
+
+t14f reran t14's ECO stage and finish from t14's detailed route with the load split (b9bef40, 5 threads):
+
+::
+
+   slew_split: 32 nets over the slew limit, 31 split
+   eco: 45 cells new or resized, 0 removed, 9 changed in place or master, 93 nets to route again
+   eco: 0 violations left by the router
+
+The ECO's detailed route went 1,331, 143, 57, 17, 16, then 0 violations. Once extracted, setup is +2.7 ps, hold
++8.6 ps SS and +3.3 ps FF in func, +25.4 ps SS and +4.4 ps FF in shift.

@@ -40,6 +40,7 @@ set clock_block_views {}
 # Buffer that the ECO stage puts in front of the farther half of a net's loads when the net is still over the slew
 # limit after repair
 set slew_split_buffer BUFx4_ASAP7_75t_L
+set slew_split_margin 10.0
 
 # Depth inside a macro's edge that the ECO stage keeps the layers above a violation clear of, when the detailed route
 # left a violation against the macro. The record macros leave M4 open for 0.1 um along their pin edge, and 0.35 um

@@ -1,17 +1,19 @@
 # Loads split off slow nets
 
-# Put a buffer in front of the farther half of the loads of each signal net that the timer finds over its slew
-# limit, at the centre of those loads, and return how many nets were split
-proc split_slow_nets {buffer} {
+# Put a buffer in front of the farther half of the loads of each signal net that the timer finds within a margin of
+# its slew limit, at the centre of those loads, or size up the buffer or inverter that drives a single load, and return how
+# many nets were changed
+proc split_slow_nets {buffer margin} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
 
-  # Nets with a load pin over the limit at any corner
+  # Nets with a pin over the limit less the margin at any corner
   utl::redirectStringBegin
-  report_check_types -max_slew -max_count 100000
+  report_check_types -max_slew -max_count 5000
   set slew_report [utl::redirectStringEnd]
   set slow_nets [dict create]
   foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin_name slack]} continue
+    if {$slack >= $margin} continue
     set pin [get_pins -quiet $pin_name]
     if {![llength $pin]} {
       error "slew_split: pin $pin_name of the slew report is not found"
@@ -23,6 +25,7 @@ proc split_slow_nets {buffer} {
   }
 
   set split_nets 0
+  set resized 0
   dict for {name net} $slow_nets {
     if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
 
@@ -33,11 +36,26 @@ proc split_slow_nets {buffer} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       if {[get_property $pin direction] eq "output"} {
         set driver [list $x $y]
+        set driver_pin $pin
       } elseif {[get_property $pin direction] eq "input"} {
         lappend loads [list $pin $x $y]
       }
     }
-    if {$driver eq "" || [llength $loads] < 2} continue
+    if {$driver eq ""} continue
+
+    # Give a net with one load a stronger driver instead, if its cell has one of the next drive up
+    if {[llength $loads] < 2} {
+      set cell [get_cells -of_objects $driver_pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV)x(\d+)(.*)$} $master -> kind drive rest]} {
+        set stronger [get_lib_cells -quiet */${kind}x[expr {$drive * 2}]$rest]
+        if {[llength $stronger]} {
+          replace_cell $cell [lindex $stronger 0]
+          incr resized
+        }
+      }
+      continue
+    }
     lassign $driver driver_x driver_y
     set distances [lmap load $loads {
       lassign $load pin x y
@@ -58,6 +76,6 @@ proc split_slow_nets {buffer} {
     insert_buffer -buffer_cell $buffer -net $net -load_pins [lmap entry $far {lindex $entry 0}] -location $location \
       -buffer_name slew_split_$split_nets -net_name slew_split_net_$split_nets
   }
-  puts "slew_split: [dict size $slow_nets] nets over the slew limit, $split_nets split"
-  return $split_nets
+  puts "slew_split: [dict size $slow_nets] nets within $margin of the slew limit, $split_nets split, $resized drivers sized up"
+  return [expr {$split_nets + $resized}]
 }

@@ -81,9 +81,14 @@ repair_design
 
 # Split the loads of each net that is still over the slew limit, because repair_design changes no routed net whose
 # extracted wire makes the slew: the root table's select nets and the bin bounds to the far slices reached 0.37 ns
-# there (run t14, 31 nets found and none changed). The farther half of the loads gets a buffer at its centre.
+# there (run t14, 31 nets found and none changed). The farther half of the loads gets a buffer at its centre, and a
+# driver of one load a stronger cell. Both modes are read, since an output port's buffer was 0.2 ps over in shift
+# alone (t14f), and the margin covers the difference between this extraction and sign-off's.
 source flow/lib/slew_split.tcl
-split_slow_nets $slew_split_buffer
+split_slow_nets $slew_split_buffer $slew_split_margin
+read_constraints shift
+split_slow_nets $slew_split_buffer $slew_split_margin
+read_constraints func
 scan_enable_low
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization

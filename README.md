@@ -8,24 +8,21 @@ on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns
 
 ![Routed top](runs/cfa_route.png)
 
-The picture is the routed top (run t8): the four slices in the die's corners (dark red, drawn as blocks), the band
+The picture is the routed top (run t14): the four slices in the die's corners (dark red, drawn as blocks), the band
 of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
 egress beside the east edge.
 
-**The design is not signed off.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is
-derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um. Runs s16
-and t9 onwards are built on it; t8 and earlier on 168.048 x 61.02 um (die 344.52 x 172.26 um).
+**The slice is signed off; the top is not.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes
+is derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um.
 
-The slice is one miss from sign-off: run s18e (s18 with the ECO stage, `runs/slice_closure.rst`) ends
-`SIGNOFF FAIL cfa_slice (not signed off): 25 passed; failed: slack, record; open: routing`, where slack and record
-failed only on pending rows that no longer named a miss (since removed) and routing has one router violation left at
-a macro's pin edge. Setup is +8.6 ps and hold +4.5 ps at FF once extracted, in both modes. The top's last whole run is
-t8, on the earlier outline and s15's views. Since then the top has a kept reset copy for each unit and one station
-group for each slice, a scripted clock structure that brings the four slice clock pins in together, and a grid with
-shorter via stacks. Its latest run, t13, reaches global route on s18's views with setup and hold met and passes the
-clock limits across both levels there (75.8 ps of skew, 502.4 ps of insertion at SS). It has not been routed in
-detail. Each miss stands in `signoff/pending` with its figure and cause. Each figure below names its run, and
-`runs/README.rst` names each run's commit.
+The slice's run s18h (s18's detailed route through the ECO stage, `runs/slice_closure.rst`) ends
+`SIGNOFF PASS cfa_slice: 27 passed`. The top's run t14f (t14's detailed route through the ECO stage again, `runs/top_closure.rst`) is
+routed on the frozen outline with no router violation, and its whole sign-off run on s18h's slice ends
+`SIGNOFF FAIL cfa (not signed off): 26 passed; failed: electrical; open: ir`. The two misses are static IR drop
+(6.33% on VDD and 6.20% on VSS at the slices' nodes, against 2%, now that each slice counts with its own run's
+80.4 mW) and one output port buffer 0.2 ps over the 0.32 ns slew limit in shift mode (t14 had 70 pins over). check-clock passes
+on both routed levels (82.1 ps of skew and 501.9 ps of insertion at SS). Each miss stands in `signoff/pending` with
+its figure and cause. Each figure below names its run, and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,24 +30,24 @@ detail. Each miss stands in `signoff/pending` with its figure and cause. Each fi
 | End-of-batch marker to last output beat | at most 1,100 cycles | 668 | bench `+test=workload` |
 | Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four slices (proof `formal/cfa_latency`; the bench cannot see the slice input register) | proof, in CI |
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion in every bench run, and the proof) | every bench run, proof |
-| Slice setup slack at SS | not negative | +8.6 ps extracted after the ECO stage (s18: -15.1 ps, word 0's addend path) | s18e |
-| Slice hold slack at SS and FF | not negative | +22.7 ps SS, +4.5 ps FF, both modes, extracted | s18e |
-| Slice routing | no violation | 1 router violation (M4 spacing at word 2's macro pin edge); s16 had 47 | s18, s18e |
-| Top setup slack at SS | not negative | -41.4 ps extracted (total -1,151.6 ps), reset register to the root table's gate enables | t8 |
-| Top hold slack at SS and FF | not negative | -29.1 ps SS, -28.8 ps FF extracted, at the egress | t8 |
-| Top routing | no violation | 4 router violations after 25 iterations | t8 |
-| Inter-level bus segments, flat extracted timing | not negative | setup at least +68.8 ps; hold at least +5.3 ps but drain data of `u_slice2`, -1.2 ps at FF | t8 with s15 |
+| Slice setup slack at SS | not negative | +8.6 ps extracted after the ECO stage (s18: -15.1 ps, word 0's addend path) | s18h |
+| Slice hold slack at SS and FF | not negative | +22.4 ps SS, +4.5 ps FF (func), +18.6 ps SS, +7.1 ps FF (shift), extracted | s18h |
+| Slice routing | no violation | 0 router violations (s18 and s18e: 1, at word 2's macro pin edge; s16: 47) | s18h |
+| Top setup slack at SS | not negative | +2.7 ps extracted after the ECO stage (t8: -41.4 ps, reset register to the root table's gate enables) | t14f |
+| Top hold slack at SS and FF | not negative | +8.6 ps SS, +3.3 ps FF (func), +25.4 ps SS, +4.4 ps FF (shift), extracted; sign-off reads +2.4 ps (t8: -29.1 ps at the egress) | t14f |
+| Top routing | no violation | 0 router violations after 12 iterations, and again after the ECO stage (t8: 4 after 25) | t14, t14f |
+| Inter-level bus segments, flat extracted timing | not negative | setup at least +192.2 ps on every station, reset and configuration segment, but -2.6 ps at SS in func from `u_slice1`'s chain end to its `scan_out` port; hold at least +7.3 ps (drain data of `u_slice0` at FF) | t14f with s18h |
 | Slice starting utilization | 52% | 51.9% on the frozen outline | s16 |
 | Channel between slices of a row | at most 12 um | 8.4 um | t8, t9 |
 | Die outline | 2:1, long side east-west, fixed at RTL freeze: slice at most 10,412 um², die at most 60,094 um² | slice 169.128 x 61.56 um (10,411.5 um²), die 346.68 x 173.34 um (60,093.5 um²) | s16, t9 |
 | Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
-| Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18e |
-| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 59,753 as routed | t8 |
-| Clock insertion delay | under 595 ps | 502.4 ps at SS on the top's global routes with s18 routed (t8 with s15, flat extracted: 596.0 ps) | t13 with s18 |
-| Clock skew across both levels | at most 100 ps | 75.8 ps at SS, 70.8 at TT, 71.6 at FF on the top's global routes with s18 routed (t8 with s15, flat extracted: 180.8 ps) | t13 with s18 |
-| Static IR drop | 1% slice, 2% top | slice passes at 80.4 mW; top passes at 54.4 mW | s18e, t8 |
-| DRC, LVS | no class beyond a stock block's | slice: passes both; top: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts (the grid's two classes are gone on a layout of the new grid alone, g1) | s18e, t8, g1 |
+| Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
+| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,432 as routed | t14 |
+| Clock insertion delay | under 595 ps | 501.9 ps at SS, flat extracted (t8 with s15: 596.0 ps) | t14 with s18h |
+| Clock skew across both levels | at most 100 ps | 82.1 ps at SS, 71.8 at TT, 73.0 at FF, flat extracted (t8 with s15: 180.8 ps) | t14 with s18h |
+| Static IR drop | 1% slice, 2% top | slice passes at 80.4 mW; top 6.33% VDD and 6.20% VSS at the slices' nodes, with each slice at 80.4 mW (374.1 mW in all; t8 passed with the slices at 0 W) | s18h, t14f |
+| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | s18h, t14, t14f |
 
 ## RTL freeze
 
@@ -119,34 +116,22 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- `signoff/pending` lists the latest whole sign-off run of each level row by row, each with its figure and cause:
-  the slice's from s18e, the top's from t8 (on the earlier outline and s15's views).
-- The slice (s18e) misses only routing: one M4 spacing violation between `net1115` and word 2's macro at its pin
-  edge, left by the detailed route and again by the ECO stage's route.
-- No top has yet been routed on the frozen outline with the current flow. Run t13 (the merged clock structure,
-  reset copies, stations and grid, on s18's views) reaches global route with +1.5 ps of setup, +6.4 ps of hold and
-  no overflow, and check-clock passes on its global-route parasitics. Its detailed route, the ECO stage on the top,
-  the top's whole sign-off, check-flat and check-clock on routed databases are the next runs.
-- Top timing of the last whole run (t8, extracted): setup from the single registered reset to the root table's
-  clock gate enables missed by 41.4 ps, and hold at the egress by 29.1 ps. The reset now has a kept copy for each
-  unit and for each quarter of the root table (`doc/spec.rst`, section Reset), and the egress's registers no longer
-  take `rst_n` from the pin.
-- Top DRC of t8: the M5-to-M8 via stacks broke M6.W.2 and V7.M7.EN.1. The grid now cuts each stack to 8 cuts and
-  halves the M8 pitch (run g1): the deck finds neither class on a layout of the grid alone, and OpenROAD's drop
-  estimate on t8 stays at 1.60% (VDD). Sign-off's drc and ir have not run on a top with it. LVS of t8 finds 21
-  shorts, and M4.AUX.3 and M4.S.1 at a slice's drain pins are not from the grid.
+- `signoff/pending` lists the misses of the latest whole sign-off run of the top (t14f) and of the project's own
+  checks, each with its figure and cause. The slice has none: its run s18h passes.
+- Top static IR drop: 6.33% on VDD and 6.20% on VSS at the slices' nodes, against 2%, once each slice counts with
+  its own run's 80.4 mW (t14, t14f). Where the drop lies, in the top's stacks into the slices or at the analysis's single
+  node for each slice, has not been read.
+- Flat timing (`make check-flat`) misses by 2.6 ps of setup at SS in func from `u_slice1`'s last chain flip-flop to
+  its `scan_out` port, which has no station (t14f with s18h).
+- One output port buffer is 0.2 ps over the slew limit in shift mode (t14f). The ECO stage now also reads the shift
+  mode and sizes up such a driver, with a 10 ps margin on the limit; no run has yet used that.
 - The slice's clock pins span 70 ps (s18), over the 55 ps that the clock budget gives the slice (`doc/spec.rst`,
-  section Clock tree). The skew across both levels still meets 100 ps at global route (t13, 75.8 ps).
-- Top detailed-route convergence: t9 stalled at 262 violations after 12 iterations at the root table's read
-  multiplexers and the point pins' landing strip. The placement now caps the strip's density and pads the
-  multiplexer cells, but a detailed route of t11 converged more slowly still (623 violations after iteration 11,
-  against 292 for t9), with most violations at the band's west end among 462 placement-repair buffers
-  (`runs/top_clock.rst`). That route and t13's were stopped unfinished.
-- The ECO stage's own timing report reads about -2,364 ps of setup in shift mode on s18, while sign-off times the
-  shift mode clean; that figure of the stage is not understood yet.
-- The top's station count per bus is printed by the placement but does not stop the flow, and the drain data valid
-  bit of each slice's station is not found by the placement's query, so the global placer places it alone. The
-  synthesis report does stop the flow when a reset copy or a station register is missing or merged.
+  section Clock tree). The skew across both levels still meets 100 ps on the routed levels (t14 with s18h: 82.1 ps).
+- No `make signoff` has run from an empty `build/` on the current flow: t14 and s18h were built stage by stage in
+  working copies with the committed scripts of the commits that `runs/README.rst` names, and the top's route ran on
+  s18e's slice views, which differ from s18h's by less than 0.01 ps.
+- The ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off times
+  the shift mode clean; that figure of the stage is not understood yet.
 - Point latency is confirmed by the proof `formal/cfa_latency`, not by the bench: sign-off's design check rejects a
   bench that reaches inside the design, and the top's own assertions see the station, not the slice's input
   register.
