@@ -548,9 +548,20 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router after iteration 12 (41 min, 11.0 GB)
      - 51,432 cells, 88% of the band
      - `top_closure.rst`
+   * - t14f
+     - b9bef40 (ECO and finish) on t14's detailed route
+     - ``cfa``
+     - GDS, extracted; ECO stage with the slew split; whole sign-off run (``--record``)
+     - +2.7
+     - 0.0
+     - +8.6 SS, +3.3 FF (func); +25.4 SS, +4.4 FF (shift)
+     - 0
+     - 0 router; no DRC class beyond a stock block's
+     - 51,463 cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
-`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18) and the routed top `cfa_route.png` (t8).
+`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14f).
 
-`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s16, on the committed
-constraints), whose record check compares later runs with it.
+`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s18h) and
+``signoff run signoff/cfa.toml --record`` (run t14f), whose record check compares later runs with it.
