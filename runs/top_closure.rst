@@ -210,3 +210,19 @@ t14f reran t14's ECO stage and finish from t14's detailed route with the load sp
 
 The ECO's detailed route went 1,331, 143, 57, 17, 16, then 0 violations. Once extracted, setup is +2.7 ps, hold
 +8.6 ps SS and +3.3 ps FF in func, +25.4 ps SS and +4.4 ps FF in shift.
+
+check-clock on t14f with s18h passes at every corner (SS: global skew 82.1 ps, insertion 503.1 ps; TT: 71.8 and
+404.1 ps; FF: 73.0 and 352.6 ps). check-flat gives -2.6 ps on the same scan-out segment as t14, and the same least
+figures elsewhere. The whole sign-off run of t14f (``--record``):
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 210 s
+           fail slew/shift/SS: 1 pins over; worst port_buffer_19611379/Y 0.3202 ns (at most 0.32)
+   OPEN  ir           0 of 2 items passed, 649 s
+   SIGNOFF FAIL cfa (not signed off): 26 passed; failed: electrical; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The split ran on the functional mode alone, and the one pin left is an output port's buffer in shift mode, where
+the port's load is the mode's own. The stage now reads both modes, sizes up a buffer or inverter that drives a single
+load, and takes every net within 10 ps of the limit, since this pin was 0.2 ps over in sign-off's extraction and
+0.17 ps over in the stage's own.

@@ -21,7 +21,7 @@ routed on the frozen outline with no router violation, and its whole sign-off ru
 `SIGNOFF FAIL cfa (not signed off): 26 passed; failed: electrical; open: ir`. The two misses are static IR drop
 (6.33% on VDD and 6.20% on VSS at the slices' nodes, against 2%, now that each slice counts with its own run's
 80.4 mW) and one output port buffer 0.2 ps over the 0.32 ns slew limit in shift mode (t14 had 70 pins over). check-clock passes
-on both routed levels (82.1 ps of skew and 501.9 ps of insertion at SS). Each miss stands in `signoff/pending` with
+on both routed levels (82.1 ps of skew and 503.1 ps of insertion at SS). Each miss stands in `signoff/pending` with
 its figure and cause. Each figure below names its run, and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
@@ -44,8 +44,8 @@ its figure and cause. Each figure below names its run, and `runs/README.rst` nam
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
 | Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
 | Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,432 as routed | t14 |
-| Clock insertion delay | under 595 ps | 501.9 ps at SS, flat extracted (t8 with s15: 596.0 ps) | t14 with s18h |
-| Clock skew across both levels | at most 100 ps | 82.1 ps at SS, 71.8 at TT, 73.0 at FF, flat extracted (t8 with s15: 180.8 ps) | t14 with s18h |
+| Clock insertion delay | under 595 ps | 503.1 ps at SS, flat extracted (t14: 501.9 ps; t8 with s15: 596.0 ps) | t14f with s18h |
+| Clock skew across both levels | at most 100 ps | 82.1 ps at SS, 71.8 at TT, 73.0 at FF, flat extracted (t8 with s15: 180.8 ps) | t14 and t14f with s18h |
 | Static IR drop | 1% slice, 2% top | slice passes at 80.4 mW; top 6.33% VDD and 6.20% VSS at the slices' nodes, with each slice at 80.4 mW (374.1 mW in all; t8 passed with the slices at 0 W) | s18h, t14f |
 | DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | s18h, t14, t14f |
 
