@@ -8,10 +8,51 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
-The block is not signed off. The routed top of run t8 was built on the earlier outline (344.52 × 172.26 um) with the
-views of slice run s15, and run t9, the first top on the frozen outline, has no GDS yet. Every figure below names the
-run that produced it. A figure that rests on the slice's abstract or timing model, or on the typical-only Liberty of
-the SRAM macros, is marked as an estimate.
+The slice is signed off and the top is not. Slice run s18h passes its whole sign-off run (``SIGNOFF PASS cfa_slice``,
+27 checks passed). Top run t14f, which takes t14's detailed route through the ECO stage on s18h's slice, is routed on
+the frozen outline with no router violation and passes DRC and LVS. Its whole sign-off run ends ``SIGNOFF FAIL cfa
+(not signed off)`` with 26 checks passed and two misses. The static IR drop is 6.33% on VDD and 6.20% on VSS at the
+slices' nodes against 2%, and one output port buffer has 0.3202 ns of slew against 0.32 ns at SS in shift mode. Every
+figure below names the run that produced it. A figure that rests on the slice's abstract or timing model, or on the
+typical-only Liberty of the SRAM macros, is marked as an estimate.
+
+.. list-table:: Sign-off figures of the two levels
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``cfa_slice``, run s18h
+     - ``cfa``, run t14f on s18h
+   * - Verdict
+     - pass, 27 checks passed
+     - fail, 26 passed, failed electrical, open IR
+   * - Setup slack at SS, extracted (ps)
+     - +8.6
+     - +2.7
+   * - Hold slack, func, SS and FF (ps)
+     - +22.4 and +4.5
+     - +8.6 and +3.3 (sign-off reads +2.4)
+   * - Hold slack, shift, SS and FF (ps)
+     - +18.6 and +7.1
+     - +25.4 and +4.4
+   * - Cells as routed
+     - 16,363
+     - 51,463
+   * - Power (mW), estimate
+     - 80.44
+     - 374.1, each slice counted at 80.4
+   * - Router violations
+     - 0
+     - 0
+   * - DRC and LVS
+     - pass
+     - pass
+   * - Static IR drop
+     - within the slice's 1%
+     - 6.33% VDD and 6.20% VSS against 2%
+   * - Slew, capacitance and fanout
+     - pass
+     - 1 pin over the slew limit in shift (``port_buffer_19611379/Y``)
 
 Hand-off views
 ==============
@@ -67,39 +108,50 @@ and the top's registers and macros from there. The bus plan, section Clock, desc
 The figures below come from the flat clock check (``make check-clock``), which times every clock pin of both levels,
 the macros included, on the extracted parasitics of both levels. Insertion is counted from the ``clk`` pin.
 
-.. list-table:: Clock arrival seen from the ``clk`` pin, run t8 with s15, flat extracted
+.. list-table:: Clock arrival seen from the ``clk`` pin, run t14f with s18h, flat extracted
    :header-rows: 1
 
    * - Corner
      - Earliest (ps)
      - Mean (ps)
-     - Latest (ps)
+     - Latest, insertion (ps)
      - Global skew (ps)
+     - Largest clock pin slew (ps)
    * - SS
-     - 415.2
-     - 511.9
-     - 596.0
-     - 180.8
+     - 421.0
+     - 459.9
+     - 503.1
+     - 82.1
+     - 68.3
    * - TT
-     - 316.6
-     - 402.2
-     - 491.7
-     - 175.1
+     - 332.3
+     - 365.4
+     - 404.1
+     - 71.8
+     - 58.4
    * - FF
-     - 260.4
-     - 339.5
-     - 433.0
-     - 172.6
+     - 279.6
+     - 312.1
+     - 352.6
+     - 73.0
+     - 55.0
 
-The limits are an insertion delay under 595 ps and a skew of at most 100 ps across both levels, so t8 misses both at
-SS. The earliest clock pins are the slices' record macros, which are clocked ahead of the slice's flip-flops on
-purpose, and the latest the record store's write registers. The macros' clock pin loads come from their
-typical-only Liberty, so the earliest arrival and the skew are estimates. The clock structure is being rebuilt for
-the frozen outline, so you must take these figures from the run that you integrate.
+The limits are an insertion delay under 595 ps and a skew of at most 100 ps across both levels, and check-clock
+passes at every corner. At SS the chip sees 503.1 ps of insertion and 82.1 ps of skew from the ``clk`` pin. The
+earliest clock pin at SS and TT is a record macro of ``u_slice0``, which is clocked ahead of the slice's flip-flops on
+purpose, and at FF a bin-bounds register of the top. The latest is a fold register of the top at SS and a
+``u_slice1`` register at TT and FF. The largest clock pin slews lie at the slices' accumulator clock gates, and the
+top's largest is 44.9 ps at SS. The macros' clock pin loads come from their typical-only Liberty, so the earliest
+arrival and the skew are estimates.
 
-Every port budget counts from the mean clock arrival at the top's registers, not from the ``clk`` pin. In the
-sign-off run of t8 that arrival was 469.0 ps at SS, 372.1 ps at TT and 317.4 ps at FF. When you time the interface
-with the clock at the pin, add that arrival to the block's side of each budget.
+The top's tree reaches the four slices' clock pins within 7.5 ps of each other at SS (286.0 to 293.5 ps), 7.2 ps at TT
+and 6.8 ps at FF. The mean arrival at each slice's registers lies 1.4 to 8.5 ps after the mean at the top's
+registers at SS.
+
+Every port budget counts from the mean clock arrival at the top's registers, not from the ``clk`` pin. In the flat
+clock check of t14f with s18h the mean arrival at the top's 7,104 flip-flops is 456.7 ps at SS, 357.7 ps at TT and
+301.0 ps at FF. When you time the interface with the clock at the pin, add the arrival of the release that you
+integrate to the block's side of each budget. The hand-off SDC gives the register clock pin that it counts from.
 
 Reset
 =====
@@ -169,7 +221,8 @@ the mean clock arrival at the registers. Every output comes from a register. The
 The point stream's 375 ps is the input delay from the adjacent DMA and the obstacle stream's 470 ps the output delay
 to the distant NoC bridge. The reset and scan ports get half the period. In the mode shift the tester drives every
 port at 40% of the 5.0 ns period. ``scan_en`` is held at 0 in func and at 1 in shift, so the block's sign-off never
-times it as data. The flat timing check times it in shift into the slices' clock gates (see Open items).
+times it as data. The flat timing check times it in shift into the slices' clock gates, where it meets setup by at
+least 1,654.2 ps at SS (t14f with s18h).
 
 Pin order
 ---------
@@ -617,17 +670,22 @@ the slices and 1.0 mW for each of the 10 ``fakeram7_128x64`` in the record store
      - Worst drop, VSS
      - Limit
    * - ``cfa``
-     - t8
-     - 54.4
-     - 1.61% (11.3 mV)
-     - 1.50% (10.5 mV)
+     - t14f on s18h
+     - 374.1, each slice at 80.4
+     - 6.33%
+     - 6.20%
      - 2%
    * - ``cfa_slice``
-     - s18e
+     - s18h
      - 80.4
      - within the limit
      - within the limit
      - 1%
+
+The slice passes its 1%. The top misses its 2% at the nodes of the four slices, now that each slice counts with its
+own sign-off run's 80.4 mW. The top's earlier pass (t8, 1.61%) had the slices at 0 W. It has not yet been read whether
+the drop lies in the top's via stacks from M5 to M8 into the slices' straps or at the single node that the analysis
+gives each slice.
 
 Routing layers
 ==============
@@ -651,20 +709,22 @@ Routing layers
      - M5 on the edge that faces the band
      - M5 straps, M1 and M2 rails
 
-The top's abstract (written from run t8) blocks every layer that the block uses over its whole area, M1 to M9,
-because the mesh covers the die. A neighbour may therefore route over the block on no metal layer, and must leave room for its nets around it.
+The top's abstract (written from run t14f) blocks every layer that the block uses over its whole area, M1 to M9,
+because the mesh covers the die. A neighbour may therefore route over the block on no metal layer, and must leave
+room for its nets around it.
 Inside the block no signal feeds through a slice. The top's nets over the slices are listed in the bus plan, section
 Layers and routes over the slices.
 
 Slice abstract and budgets
 ==========================
 
-The slice is delivered as its own abstract (``cfa_slice.lef`` of run s18e, 169.128 × 61.56 um, every pin on M5 on its
-band edge, blocked on M1 to M5) and timing models for SS, TT and FF. The slice registers every input and drives every
-output from a register, so each side of the boundary gets half the period in func. The budgets below are those of
-``constraints/cfa_slice.func.sdc`` and ``constraints/cfa_slice.shift.sdc`` and of the port budgets in
-``signoff/cfa_slice.toml``, which apply one rule to every port of a direction. Every input is driven by a
-``BUFx4_ASAP7_75t_R``, and every output carries 5 fF in func and 10 fF in shift.
+The slice is delivered from its signed-off run s18h as its own abstract (``cfa_slice.lef``, 169.128 × 61.56 um, every
+pin on M5 on its band edge, blocked on M1 to M5) and timing models for SS, TT and FF. The abstract is the same file
+as that of run s18e. The timing models are estimates, because the record macros have typical-only Liberty. The slice
+registers every input and drives every output from a register, so each side of the boundary gets half the period in
+func. The budgets below are those of ``constraints/cfa_slice.func.sdc`` and ``constraints/cfa_slice.shift.sdc`` and
+of the port budgets in ``signoff/cfa_slice.toml``, which apply one rule to every port of a direction. Every input is
+driven by a ``BUFx4_ASAP7_75t_R``, and every output carries 5 fF in func and 10 fF in shift.
 
 .. list-table:: Slice port budgets, counted from the slice's mean clock arrival
    :header-rows: 1
@@ -733,7 +793,8 @@ output from a register, so each side of the boundary gets half the period in fun
      - none
      - the top's clock tree
      - The slice's views give the mean insertion of its flip-flops from its clock pin for the top's tree (run s18e:
-       170.9 ps at SS, 139.0 ps at TT and 122.6 ps at FF).
+       170.9 ps at SS, 139.0 ps at TT and 122.6 ps at FF). The timing views of s18h differ from s18e's by less than
+       0.01 ps.
 
 An input that a top station or register drives changes no earlier than 25 ps after the slice's mean clock arrival,
 because its driver is an ``SDFHx1`` whose clock-to-output at FF is at least 26.8 ps (25 ps after the 5% early
@@ -744,8 +805,8 @@ least clock-to-pin time measured at FF was 41.9 ps (``pt_``), 58.7 ps (``cfg_bou
 Open items
 ==========
 
-Each item stands with its figure in ``signoff/pending`` and the README. The figures of the top are those of run t8 on
-the earlier outline.
+Each item stands with its figure in ``signoff/pending`` or the README. The slice has none in ``signoff/pending``,
+because its run s18h passes.
 
 .. list-table:: Open items at hand-off
    :header-rows: 1
@@ -754,54 +815,56 @@ the earlier outline.
    * - Item
      - Figure
      - Run
-   * - top setup
-     - -41.4 ps at SS, from the registered reset ``rst_n_q`` to the root table's clock gate enables (87 endpoints,
-       -1,151.6 ps in all)
-     - t8
-   * - top hold
-     - -29.1 ps at SS and -28.8 ps at FF, at the egress's output registers
-     - t8
-   * - top routing, DRC and LVS
-     - 4 router violations; M6.W.2 (235) and V7.M7.EN.1 (84) at the grid's via stacks from M8 to the band's M5 straps,
-       M4.AUX.3 (8) and M4.S.1 (4) at the north-east slice's drain pins; 21 shorts in LVS
-     - t8
-   * - top clock pin slew and electrical
-     - 101.4 ps at TT against 60 ps at 28 clock pins of the egress's gated output registers; 109 pins over the
-       0.32 ns slew limit at SS, worst on ``scan_en`` at the fold's clock gates (0.3846 ns)
-     - t8
-   * - top abstract
-     - the top was routed on the slice's global-route abstract, whose obstructions differ from the final abstract's
-       in 11 places
-     - t8
-   * - clock across both levels
-     - insertion 596.0 ps and global skew 180.8 ps at SS, against 595 and 100 ps
-     - t8 with s15
-   * - bus segments
-     - hold -1.2 ps at FF from the drain output register of ``u_slice2`` to its data station, and 2.3 ps into the
-       lane station of ``u_slice0``; the bus plan, section Segments, gives every segment
-     - t8 with s15
-   * - ``scan_en`` in shift
-     - reaches the clock gates of ``u_slice3`` 346.9 ps too late at SS for the tester's 2.0 ns input delay
-     - t8 with s15
-   * - slice routing
-     - 1 router violation, M4 spacing between ``net1115`` and word 2's macro at its pin edge; the slice's last miss
-     - s18e
+   * - top static IR drop
+     - 6.33% on VDD and 6.20% on VSS against 2%, at the nodes of the four slices, with each slice at its own sign-off
+       run's 80.4 mW (374.1 mW in all). Whether the drop lies in the top's stacks into the slices or at the
+       analysis's single node for each slice has not been read.
+     - t14, t14f
+   * - top slew
+     - 1 pin over the 0.32 ns slew limit, ``port_buffer_19611379/Y`` (an output port's buffer) at 0.3202 ns at SS in
+       shift mode only. The ECO stage's split of slow nets, run on the functional mode alone, had brought t14's 70
+       pins to this one. The stage now also reads the shift mode and sizes up such a driver with a 10 ps margin, and
+       no run has used that yet.
+     - t14f
+   * - flat timing across both levels
+     - -2.6 ps of setup at SS in func from the last chain flip-flop of ``u_slice1`` to its ``scan_out`` port, which
+       has no station and carries the functional mode's 468 ps output budget. Every station, reset and configuration
+       segment meets setup by at least 192.2 ps, and every bus segment meets hold by at least 7.3 ps (drain data of
+       ``u_slice0`` at FF). The bus plan, section Segments, gives every segment.
+     - t14f with s18h
    * - slice clock window
-     - the slice's clock pins span 70 ps against the 55 ps of its share of the clock budget
-     - s18
-   * - top on the frozen outline
-     - run t13 (reset copies, stations, the scripted clock structure and the new grid, on s18's views) reaches global
-       route with setup +1.5 ps and hold +6.4 ps, and check-clock passes on its global-route parasitics (75.8 ps of
-       skew, 502.4 ps of insertion at SS); it has no detailed route, so the top figures above are still t8's
-     - t13
-   * - size
-     - the top's own logic maps to 48,773 cells at synthesis against the requirements' estimate of 17,000; the planned
-       count is 49,000
-     - t8
+     - the slice's clock pins span 70 ps against the 55 ps of its share of the clock budget. The skew across both
+       levels still meets 100 ps (82.1 ps at SS).
+     - s18, t14f with s18h
+   * - clean rebuild
+     - no ``make signoff`` has run from an empty ``build/`` on the current flow. The levels were built stage by stage
+       with the committed scripts, and the top's detailed route ran on s18e's slice views.
+     - t14, s18h
+   * - ECO stage's shift figure
+     - the ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off
+       times the shift mode clean. That figure is not understood yet.
+     - s18e
+   * - point latency
+     - confirmed by a proof, not by the testbench, because the top's own assertions see the station and not the
+       slice's input register
+     - latency proof
    * - mutants
-     - one top mutant (a lost reset of ``u_slice1``'s ``clear_valid_q``) survives without a proof; two others are
-       shown equivalent by proofs
+     - five slice mutants are killed only by the slice testbench, because the top always drains a label's beats in
+       order. One top mutant (a lost reset of ``u_slice1``'s ``clear_valid_q``) survives with no proof.
      - bench
-   * - sign-off record
-     - the slice has no passing sign-off run, and no whole top sign-off run has been recorded
-     - s18e, t8
+   * - ``ob_tvalid`` after reset
+     - low from reset edge R3, not R1, so a sink must ignore beats up to R3 after power-up (the specification,
+       section Reset)
+     - RTL
+   * - size
+     - the top's own logic maps to 48,773 cells and 7,104 flip-flops at synthesis against the requirements' estimates
+       of 17,000 and 4,500. The planned count is 49,000.
+     - t8
+   * - configuration bus
+     - ``cfg_bound`` has no station. It is written at least one cycle before a batch's first point is on the slice
+       pins and is timed as one segment for each slice by the flat timing check.
+     - t14f with s18h
+   * - reset and scan simulations
+     - the four-state reset simulation drops the assertion blocks that use ``$past``. The scan shift simulation covers
+       shift only, on the placed netlists, with each slice replaced by shift registers of its chain lengths.
+     - four-state and scan shift simulations
