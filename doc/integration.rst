@@ -95,8 +95,8 @@ was made from. The target fails when one of its inputs is missing and never star
      - ``cfa/edge_pins.csv``
      - the top's final database (see Pin order below)
 
-The hand-off was tried on copies of the final files of slice run s16 and top run t8. Because t8 was routed on s15's
-views, that trial pairs a top and a slice of different runs and serves only to exercise the target.
+The hand-off was made from the final files of top run t14f and slice run s18h, the runs that the MANIFEST names. The
+MANIFEST also names commit 0463f40 with a modified working tree, so that hand-off is not one of a clean commit.
 
 Clock
 =====
@@ -231,7 +231,8 @@ The point stream sits on the west half of the south edge and the obstacle stream
 height. The reset and test pins are on the west edge, and the clock pin at x = 4.0 um of the south edge. Each
 stream's pins are spread over its span and snapped to the tracks of its layer, so the pitch alternates between two
 track multiples. ``make edge-pins`` writes the tables below from a top database and ``make handoff`` writes the same
-table as ``cfa/edge_pins.csv``.
+table as ``cfa/edge_pins.csv``. The floorplan has not changed since run t9, and the hand-off of t14f gives the same
+397 pins as the tables below, with the same direction, layer, position and pitch for each.
 
 .. Generated section begin: flow/handoff/edge_pins.tcl
 
