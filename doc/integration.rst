@@ -652,8 +652,9 @@ edge from the pin before.
 Power
 =====
 
-In run t8 the top's grid is an M8 and M9 mesh over the whole die (1.6 um straps at a 20 um pitch), which drops onto
-M5 straps and M1 and M2 rails in the band and onto the slices' M5 straps. A slice's own grid is its M1 and M2 rails
+In run t14f the top's grid is an M8 and M9 mesh over the whole die (1.6 um straps, M9 at a 20 um pitch and M8 at
+10 um), which drops onto M5 straps and M1 and M2 rails in the band and onto the slices' M5 straps through via stacks
+of at most eight cuts (186 stacks for each rail over each slice). A slice's own grid is its M1 and M2 rails
 and M5 straps. The abstract's ``VDD`` and ``VSS`` pins are the mesh's straps on M8 and M9, and you connect the chip's
 grid to them there.
 

@@ -43,7 +43,7 @@ its figure and cause. Each figure below names its run, and `runs/README.rst` nam
 | Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
 | Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
-| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,432 as routed | t14 |
+| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,463 as routed | t14f |
 | Clock insertion delay | under 595 ps | 503.1 ps at SS, flat extracted (t14: 501.9 ps; t8 with s15: 596.0 ps) | t14f with s18h |
 | Clock skew across both levels | at most 100 ps | 82.1 ps at SS, 71.8 at TT, 73.0 at FF, flat extracted (t8 with s15: 180.8 ps) | t14 and t14f with s18h |
 | Static IR drop | 1% slice, 2% top | slice passes at 80.4 mW; top 6.33% VDD and 6.20% VSS at the slices' nodes, with each slice at 80.4 mW (374.1 mW in all; t8 passed with the slices at 0 W) | s18h, t14f |
