@@ -559,6 +559,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router; no DRC class beyond a stock block's
      - 51,463 cells
      - `top_closure.rst`
+   * - t14g
+     - d7f795b (ECO and finish) on t14's detailed route
+     - ``cfa``
+     - GDS, extracted; ECO stage with the split in both modes; whole sign-off run (``--record``)
+     - +6.5
+     - 0.0
+     - +8.7 SS, +3.4 FF (func); +25.8 SS, +4.4 FF (shift)
+     - 0
+     - 0 router
+     - 51,482 cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14f).

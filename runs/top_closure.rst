@@ -226,3 +226,20 @@ The split ran on the functional mode alone, and the one pin left is an output po
 the port's load is the mode's own. The stage now reads both modes, sizes up a buffer or inverter that drives a single
 load, and takes every net within 10 ps of the limit, since this pin was 0.2 ps over in sign-off's extraction and
 0.17 ps over in the stage's own.
+
+Run t14g
+--------
+
+t14g reran the ECO stage and finish from t14's detailed route once more, with the split reading both modes, taking
+every net within 10 ps of the limit and sizing up one-load drivers (d7f795b, 6 threads):
+
+::
+
+   slew_split: 45 nets within 10.0 of the slew limit, 42 split, 1 drivers sized up
+   slew_split: 10 nets within 10.0 of the slew limit, 8 split, 0 drivers sized up
+   eco: 65 cells new or resized, 0 removed, 10 changed in place or master, 124 nets to route again
+   eco: 0 violations left by the router
+
+The first line is the functional mode, the second the shift mode read after it. The ECO's detailed route went
+1,639, 115, 65, 12, 7, 4, 4, then 0 violations. Once extracted, setup is +6.5 ps, hold +8.7 ps SS and +3.4 ps FF in
+func, +25.8 ps SS and +4.4 ps FF in shift, with 51,482 cells.
