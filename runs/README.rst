@@ -572,7 +572,7 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
-`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14f).
+`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14g).
 
 `signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s18h) and
-``signoff run signoff/cfa.toml --record`` (run t14f), whose record check compares later runs with it.
+``signoff run signoff/cfa.toml --record`` (run t14g), whose record check compares later runs with it.

@@ -243,3 +243,18 @@ every net within 10 ps of the limit and sizing up one-load drivers (d7f795b, 6 t
 The first line is the functional mode, the second the shift mode read after it. The ECO's detailed route went
 1,639, 115, 65, 12, 7, 4, 4, then 0 violations. Once extracted, setup is +6.5 ps, hold +8.7 ps SS and +3.4 ps FF in
 func, +25.8 ps SS and +4.4 ps FF in shift, with 51,482 cells.
+
+Its whole sign-off run (``--record``) ends as t14f's did, on the same pin:
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 217 s
+           fail slew/shift/SS: 1 pins over; worst port_buffer_19611379/Y 0.3202 ns (at most 0.32)
+   OPEN  ir           0 of 2 items passed, 750 s
+   SIGNOFF FAIL cfa (not signed off): 26 passed; failed: electrical; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The buffer drives the port ``scan_out[21]`` and stayed a ``BUFx2``: the stage's shift-mode pass sized up no driver in
+t14g, although a separate session on t14f's final database with the shift constraints found this pin at 0.17 ps
+over and sized it up. Why the stage's pass missed it has not been read. check-clock passes (SS: 82.3 ps of skew,
+503.7 ps of insertion). check-flat's scan-out segment of ``u_slice1`` reads -4.7 ps (t14f: -2.6 ps); the other
+figures are those of t14f.
