@@ -16,13 +16,14 @@ egress beside the east edge.
 is derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um.
 
 The slice's run s18h (s18's detailed route through the ECO stage, `runs/slice_closure.rst`) ends
-`SIGNOFF PASS cfa_slice: 27 passed`. The top's latest run, t14g (t14's detailed route through the ECO stage once more, `runs/top_closure.rst`), is
-routed on the frozen outline with no router violation, and its whole sign-off run on s18h's slice ends
+`SIGNOFF PASS cfa_slice: 27 passed`. The top's latest run, t14g (t14's detailed route through the ECO stage once
+more, `runs/top_closure.rst`), is routed on the frozen outline with no router violation, and its whole sign-off run
+on s18h's slice ends
 `SIGNOFF FAIL cfa (not signed off): 26 passed; failed: electrical; open: ir`. The two misses are static IR drop
 (6.33% on VDD and 6.20% on VSS at the slices' nodes, against 2%, now that each slice counts with its own run's
 80.4 mW) and one output port buffer 0.2 ps over the 0.32 ns slew limit in shift mode (t14 had 70 pins over).
-check-clock passes on both routed levels (82.3 ps of skew and 503.7 ps of insertion at SS). Each miss stands in `signoff/pending` with
-its figure and cause. Each figure below names its run, and `runs/README.rst` names each run's commit.
+check-clock passes on both routed levels (82.3 ps of skew and 503.7 ps of insertion at SS). Each miss stands in
+`signoff/pending` with its figure and cause. Each figure below names its run, and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
