@@ -253,8 +253,9 @@ Its whole sign-off run (``--record``) ends as t14f's did, on the same pin:
    OPEN  ir           0 of 2 items passed, 750 s
    SIGNOFF FAIL cfa (not signed off): 26 passed; failed: electrical; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The buffer drives the port ``scan_out[21]`` and stayed a ``BUFx2``: the stage's shift-mode pass sized up no driver in
-t14g, although a separate session on t14f's final database with the shift constraints found this pin at 0.17 ps
-over and sized it up. Why the stage's pass missed it has not been read. check-clock passes (SS: 82.3 ps of skew,
+The buffer drives the port ``scan_out[21]`` on the west edge from 137 um away (37.4 fF of wire) and stayed a
+``BUFx2``. On t14's extracted route with the shift constraints it reads 318.9 ps, within the stage's 10 ps margin,
+and a separate session on t14f's final database sized it up. In t14g the functional pass sized up one driver and the
+shift pass none; whether the later timing repair put this buffer back to ``BUFx2`` has not been read. check-clock passes (SS: 82.3 ps of skew,
 503.7 ps of insertion). check-flat's scan-out segment of ``u_slice1`` reads -4.7 ps (t14f: -2.6 ps); the other
 figures are those of t14f.

@@ -125,8 +125,8 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 - Flat timing (`make check-flat`) misses by 4.7 ps of setup at SS in func from `u_slice1`'s last chain flip-flop to
   its `scan_out` port, which has no station (t14g with s18h; t14f: 2.6 ps).
 - One output port buffer (`scan_out[21]`'s) is 0.2 ps over the slew limit in shift mode (t14f, t14g). The ECO stage
-  reads the shift mode too and sizes up a one-load driver within 10 ps of the limit, but in t14g it did not size
-  this one, for a reason not yet read.
+  reads the shift mode too and sizes up a one-load driver within 10 ps of the limit, but the final database of t14g
+  still has a `BUFx2` there; whether the later timing repair undid the sizing was not read.
 - The slice's clock pins span 70 ps (s18), over the 55 ps that the clock budget gives the slice (`doc/spec.rst`,
   section Clock tree). The skew across both levels still meets 100 ps on the routed levels (t14 with s18h: 82.1 ps).
 - No `make signoff` has run from an empty `build/` on the current flow: t14 and s18h were built stage by stage in
