@@ -21,6 +21,7 @@ help:
 	@echo "make check-flat   flat setup and hold of both levels and every slice bus segment, SS and FF, both modes"
 	@echo "make check-clock   clock skew and insertion across both levels, SS, TT and FF"
 	@echo "make signoff   both levels to GDS, sign-off of each and every own check"
+	@echo "make macro-views   the memories' Liberty for the sign-off's power (kit view without its placeholder power)"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from their final databases, with a manifest"
 	@echo "make bus-plan-tables BUS_PLAN_RUN=...   the bus plan's slack tables from check-flat's report"
 	@echo "make edge-pins EDGE_PINS_RUN=...   the edge pin tables of the integration notes from a top database"
@@ -34,10 +35,19 @@ check-targets: $(BUILD)/cfa_slice/3_1_global.odb $(BUILD)/cfa/2_floorplan.odb
 	BLOCK=cfa_slice TARGET_STAGE=3_1_global $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(BUILD)/cfa_slice/logs/check_targets.log
 	BLOCK=cfa TARGET_STAGE=2_floorplan $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(BUILD)/cfa/logs/check_targets.log
 
+# Memory views for the sign-off's power, without the kit's placeholder internal power
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+.PHONY: macro-views
+macro-views: $(BUILD)/kit/fakeregfile_128x64.lib $(BUILD)/kit/fakeram7_128x64.lib
+
+$(BUILD)/kit/%.lib: $(KIT_LIB)/%.lib flow/macro_liberty.py
+	@mkdir -p $(dir $@)
+	python3 flow/macro_liberty.py $< $@
+
 # Both levels to GDS, then sign-off of each and the project's own checks. Every step runs, and the target fails at
 # the end if any of them failed.
 .PHONY: signoff
-signoff: cfa_slice-final cfa_slice-views_final cfa-final
+signoff: cfa_slice-final cfa_slice-views_final cfa-final macro-views
 	@failed=""; \
 	for config in cfa_slice cfa; do \
 	  echo "signoff: $$config"; \

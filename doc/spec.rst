@@ -1074,6 +1074,13 @@ Static IR drop is held to 3% per rail in all. The drops of the two levels add, s
 slice and 2% in the top. The analysis uses estimated powers of 1.5 mW for each ``fakeregfile_128x64`` and 1.0 mW for
 each ``fakeram7_128x64``, 70 mW for the 50 macros at BINS = 16.
 
+The kit's views of both memories carry a placeholder internal power of 1.345 pJ for each clock edge, which reads as
+5.7 mW for a register file and 2.9 mW for a record-store macro at 1.067 GHz. Counted on top of the estimates, it
+gave each slice 80.4 mW, 73.8 mW of it in its ten macros, and the top 6.3% of drop (run t14g). The sign-off
+configurations therefore read the memories through a copy of the kit's view without its internal power groups
+(``make macro-views``), so that each macro counts at its estimate plus the view's leakage of 0.13 mW. Timing, pins
+and leakage of the copy are the kit's.
+
 Sizes and budgets
 =================
 

@@ -24,7 +24,7 @@ cfa_slice,excepted_endpoints,0
 cfa_slice,exceptions,2
 cfa_slice,hold_slack_ns,0.00454
 cfa_slice,period_ns,0.937
-cfa_slice,power_mw,80.4404
+cfa_slice,power_mw,23.0157
 cfa_slice,setup_slack_ns,0.008557
 cfa_slice,synth_cells,14486
 cfa_slice,timed_endpoints,10766

@@ -27,14 +27,17 @@ lef = "build/cfa_slice/$slice_views/cfa_slice.lef"
 gds = "build/cfa_slice/6_final.gds"
 lib = { slow = "build/cfa_slice/$slice_views/cfa_slice_SS.lib", typical = "build/cfa_slice/$slice_views/cfa_slice_TT.lib", fast = "build/cfa_slice/$slice_views/cfa_slice_FF.lib" }
 
-# Memories, with the project's own models
+# Memories, with the project's own models. Their Liberty is the kit's view without its placeholder internal power,
+# so that power and IR count the specification's estimate for each macro (macro_mw in the limits).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
+lib = { slow = "build/kit/fakeram7_128x64.lib", typical = "build/kit/fakeram7_128x64.lib", fast = "build/kit/fakeram7_128x64.lib" }
 
 # Scan added by the flow
 [[inserted]]

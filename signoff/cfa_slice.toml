@@ -56,10 +56,12 @@ name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
-# Record macro with the project's own model
+# Record macro with the project's own model. Its Liberty is the kit's view without its placeholder internal power,
+# so that power and IR count the specification's estimate for each macro (macro_mw in the limits).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 
 # Scan added by the flow
 [[inserted]]
