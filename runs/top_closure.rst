@@ -259,3 +259,58 @@ and a separate session on t14f's final database sized it up. In t14g the functio
 shift pass none; whether the later timing repair put this buffer back to ``BUFx2`` has not been read. check-clock passes (SS: 82.3 ps of skew,
 503.7 ps of insertion). check-flat's scan-out segment of ``u_slice1`` reads -4.7 ps (t14f: -2.6 ps); the other
 figures are those of t14f.
+
+Static IR drop at the slices (t14h)
+-----------------------------------
+
+t14g's drop of 6.33% on VDD and 6.20% on VSS lay at the four slices' nodes. The SPICE network that OpenROAD's PSM
+builds for the top (``write_pg_spice`` on t14g's final database) shows how a hardened block's current enters the
+grid: the slice's supply terminal is one node at the slice's centre row (y = 30.78 um for ``u_slice0``), joined at
+1 mOhm to each of the slice's 31 M5 straps of that rail. Each 0.12 um strap then carries 3.7 mA along 3.86 Ohm/um to
+the nearest stacks from the top's M8 straps, 3.7 um and 5.9 um away:
+
+::
+
+   R180907 ITermNode_M1_84852_30780 Node_M5_84852_30780 R=1.000000e-03
+   R659836 Node_M5_84852_27039 Node_M5_84852_30780 R=1.444063e+01
+   R659839 Node_M5_84852_30780 Node_M5_84852_36727 R=2.295601e+01
+
+About 32 mV of the 44.3 mV lay in those short strap runs, and the remaining 11 mV in the stacks and the mesh.
+
+The slice's power was the other half of the figure. Of its 80.4 mW, 73.8 mW was in its ten register files: the
+kit's view gives each a placeholder internal power of 1.345 pJ for every clock edge (5.74 mW at 1.067 GHz), and the
+sign-off configuration adds the specification's 1.5 mW on top. The requirements give 1.5 mW a register file and
+1.0 mW a record-store macro as the powers to use for IR drop. The sign-off now reads both memories through a copy
+of the kit's view without its internal power groups (``make macro-views``, timing and leakage unchanged), so each
+macro counts at its estimate plus 0.13 mW of leakage.
+
+t14h is t14's route through the ECO stage again (the same result as t14g) with the slice signed off again on that
+view (``SIGNOFF PASS cfa_slice: 27 passed``, 23.0 mW) and the top's whole sign-off run:
+
+::
+
+   PASS  power        3 of 3 items passed, 848 s
+           note: each cfa_slice counts with the 23.02 mW of its own run
+   PASS  ir           2 of 2 items passed, 959 s
+
+.. list-table:: Static IR drop of the top
+   :header-rows: 1
+
+   * - Run
+     - Slice power (mW)
+     - Top power, all (mW)
+     - VDD
+     - VSS
+   * - t14g
+     - 80.4
+     - 374.1
+     - 6.33%
+     - 6.20%
+   * - t14h
+     - 23.0
+     - 116
+     - 1.81%
+     - 1.77%
+
+The worst nodes are still the slices' centre rows, so most of the figure is the analysis's single entry point
+rather than the mesh. The stack design is unchanged.

@@ -94,3 +94,8 @@ set grt_repair_incremental 1
 # global routes the slice pins came 36 ps earlier than estimated and the far east regions about 50 ps later than the
 # west ones.
 set clock_balance_script flow/cfa/clock_balance.tcl
+
+# Functional output budget of the scan-out ports, and the margin that the ECO stage adds to it for the gap between
+# flat timing and the slices' timing views
+set scan_out_budget 468
+set flat_view_margin 50.0

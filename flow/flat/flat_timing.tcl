@@ -382,13 +382,21 @@ foreach slice $slices {
       add_row $bus "slice to station" $slice $names [worst_path max -through $members -to $station_data] \
         [worst_path min -through $members -to $station_data]
 
-      # Station to the registers that it feeds
-      set sinks [end_pins [get_pins -of_objects $station -filter "direction == output"]]
+      # Station to the registers that it feeds. A chain end at a scan_out port is a scan path, timed in the design
+      # row, so it is left out here, where get_pins alone dropped it with a warning (run t14g).
+      set sinks {}
+      foreach name [end_pins [get_pins -of_objects $station -filter "direction == output"]] {
+        if {[string first / $name] < 0} {
+          puts "flat: note $bus station $names of $slice also ends at port $name, timed in the design row"
+          continue
+        }
+        lappend sinks [get_pins $name]
+      }
       if {![llength $sinks]} {
         lappend failures "$bus $slice: the station $names drives no register"
       }
-      set setup [expr {[llength $sinks] ? [worst_path max -from $station -to [get_pins $sinks]] : {}}]
-      set hold [expr {[llength $sinks] ? [worst_path min -from $station -to [get_pins $sinks]] : {}}]
+      set setup [expr {[llength $sinks] ? [worst_path max -from $station -to $sinks] : {}}]
+      set hold [expr {[llength $sinks] ? [worst_path min -from $station -to $sinks] : {}}]
       add_row $bus "from station" $slice $names $setup $hold
     }
   }

@@ -29,22 +29,33 @@ proc split_slow_nets {buffer margin} {
   dict for {name net} $slow_nets {
     if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
 
-    # Loads by distance from the driver
+    # Loads by distance from the driver. Read the cell pins and ports from the database, because the timer lists an
+    # output port as a pin of direction output, which took the port for the driver and left a port buffer 0.2 ps
+    # over the limit in shift mode (run t14g).
     set driver ""
     set loads {}
-    foreach pin [get_pins -of_objects $net] {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      if {[get_property $pin direction] eq "output"} {
+    set port_loads 0
+    set db_net [sta::sta_to_db_net $net]
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
         set driver [list $x $y]
         set driver_pin $pin
-      } elseif {[get_property $pin direction] eq "input"} {
+      } elseif {[$iterm isInputSignal]} {
         lappend loads [list $pin $x $y]
+      }
+    }
+    foreach bterm [$db_net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr port_loads
       }
     }
     if {$driver eq ""} continue
 
-    # Give a net with one load a stronger driver instead, if its cell has one of the next drive up
-    if {[llength $loads] < 2} {
+    # Give a net with one load a stronger driver instead, if its cell has one of the next drive up. An output port
+    # counts as a load here.
+    if {[llength $loads] + $port_loads < 2} {
       set cell [get_cells -of_objects $driver_pin]
       set master [get_property $cell ref_name]
       if {[regexp {^(BUF|INV)x(\d+)(.*)$} $master -> kind drive rest]} {

@@ -71,25 +71,38 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew and capacitance, then setup at SS and hold at SS and FF in the functional mode. A net that the repair
-# changes loses its SPEF parasitics and is timed without wire, so the repair reads optimistic: +5.4 ps of setup on
-# the slice, against -22.2 ps once rerouted and extracted (run s16e).
-set setup_margin 5
-set hold_margin 3
-scan_enable_free
-repair_design
-
-# Split the loads of each net that is still over the slew limit, because repair_design changes no routed net whose
+# Split the loads of each net near or over the slew limit, because repair_design changes no routed net whose
 # extracted wire makes the slew: the root table's select nets and the bin bounds to the far slices reached 0.37 ns
 # there (run t14, 31 nets found and none changed). The farther half of the loads gets a buffer at its centre, and a
 # driver of one load a stronger cell. Both modes are read, since an output port's buffer was 0.2 ps over in shift
-# alone (t14f), and the margin covers the difference between this extraction and sign-off's.
+# alone (t14f), and the margin covers the difference between this extraction and sign-off's. The split runs ahead of
+# repair_design, because after it the port buffer read 285.7 ps in place of 318.9 and was left as it was (t14g).
+set setup_margin 5
+set hold_margin 3
+scan_enable_free
 source flow/lib/slew_split.tcl
-split_slow_nets $slew_split_buffer $slew_split_margin
 read_constraints shift
+scan_enable_free
 split_slow_nets $slew_split_buffer $slew_split_margin
 read_constraints func
+scan_enable_free
+split_slow_nets $slew_split_buffer $slew_split_margin
+
+# Repair slew and capacitance, then setup at SS and hold at SS and FF in the functional mode. A net that the repair
+# changes loses its SPEF parasitics and is timed without wire, so the repair reads optimistic: +5.4 ps of setup on
+# the slice, against -22.2 ps once rerouted and extracted (run s16e).
+repair_design
+
 scan_enable_low
+
+# Repair the top's scan-out ports against their budget plus the gap between flat timing and the slices' timing views.
+# Flat timing read u_slice1's chain end to scan_out[17] at -4.7 ps in the functional mode, where the top on the
+# views read the same path at +41.4 ps (run t14g). Most of the gap lies in the first top buffer after the slice pin,
+# 144.4 ps flat against 76.2 ps on the view.
+if {[info exists flat_view_margin]} {
+  set scan_out_ports [get_ports {scan_out[*]}]
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {$scan_out_budget + $flat_view_margin}] $scan_out_ports
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
@@ -99,6 +112,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
+read_constraints func
 report_slacks "after repair" func
 read_constraints shift
 report_slacks "after repair" shift
