@@ -8,39 +8,38 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
-The slice is signed off and the top is not. Slice run s18h passes its whole sign-off run (``SIGNOFF PASS cfa_slice``,
-27 checks passed). Top run t14f, which takes t14's detailed route through the ECO stage on s18h's slice, is routed on
-the frozen outline with no router violation and passes DRC and LVS. Its whole sign-off run ends ``SIGNOFF FAIL cfa
-(not signed off)`` with 26 checks passed and two misses. The static IR drop is 6.33% on VDD and 6.20% on VSS at the
-slices' nodes against 2%, and one output port buffer has 0.3202 ns of slew against 0.32 ns at SS in shift mode. Every
-figure below names the run that produced it. A figure that rests on the slice's abstract or timing model, or on the
-typical-only Liberty of the SRAM macros, is marked as an estimate.
+Both levels pass their whole sign-off runs, but the design is not signed off until one ``make signoff`` from an
+empty build gives that result, which has not run yet. Slice run s18h passes (``SIGNOFF PASS cfa_slice``, 27 checks
+passed), also with the memories at their estimated power (s18h-v). Top run t14i, which takes t14's detailed route
+through the ECO stage on s18h's slice, is routed on the frozen outline with no router violation and passes
+(``SIGNOFF PASS cfa``, 28 checks passed). Every figure below names the run that produced it. A figure that rests on
+the slice's abstract or timing model, or on the typical-only Liberty of the SRAM macros, is marked as an estimate.
 
 .. list-table:: Sign-off figures of the two levels
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - ``cfa_slice``, run s18h
-     - ``cfa``, run t14f on s18h
+     - ``cfa_slice``, run s18h (s18h-v)
+     - ``cfa``, run t14i on s18h
    * - Verdict
      - pass, 27 checks passed
-     - fail, 26 passed, failed electrical, open IR
+     - pass, 28 checks passed
    * - Setup slack at SS, extracted (ps)
      - +8.6
-     - +2.7
+     - +19.3
    * - Hold slack, func, SS and FF (ps)
      - +22.4 and +4.5
-     - +8.6 and +3.3 (sign-off reads +2.4)
+     - +8.4 and +3.1 (sign-off reads +2.6)
    * - Hold slack, shift, SS and FF (ps)
      - +18.6 and +7.1
-     - +25.4 and +4.4
+     - +25.8 and +4.4
    * - Cells as routed
      - 16,363
-     - 51,463
-   * - Power (mW), estimate
-     - 80.44
-     - 374.1, each slice counted at 80.4
+     - 51,495
+   * - Power at TT (mW), estimate
+     - 23.0
+     - 115.7, each slice counted at 23.0
    * - Router violations
      - 0
      - 0
@@ -49,10 +48,10 @@ typical-only Liberty of the SRAM macros, is marked as an estimate.
      - pass
    * - Static IR drop
      - within the slice's 1%
-     - 6.33% VDD and 6.20% VSS against 2%
+     - 1.81% VDD and 1.77% VSS, within 2%
    * - Slew, capacitance and fanout
      - pass
-     - 1 pin over the slew limit in shift (``port_buffer_19611379/Y``)
+     - pass (worst slew 0.3189 ns in shift, ``port_buffer_19611379/Y``)
 
 Hand-off views
 ==============
@@ -660,7 +659,10 @@ grid to them there.
 
 Static IR drop is held to 3% per rail over both levels, split as 1% in each slice and 2% in the top, because the drops
 of the two levels add. The analysis uses estimated macro powers: 1.5 mW for each of the 40 ``fakeregfile_128x64`` in
-the slices and 1.0 mW for each of the 10 ``fakeram7_128x64`` in the record store, 70 mW in all.
+the slices and 1.0 mW for each of the 10 ``fakeram7_128x64`` in the record store, 70 mW in all. The kit's views of
+these memories carry a placeholder internal power (5.7 mW a register file at 1.067 GHz), so the sign-off reads
+them through a copy without it (``make macro-views``), and each macro counts at its estimate plus the view's
+leakage.
 
 .. list-table:: Static IR drop, estimates on the estimated macro powers
    :header-rows: 1
@@ -672,22 +674,22 @@ the slices and 1.0 mW for each of the 10 ``fakeram7_128x64`` in the record store
      - Worst drop, VSS
      - Limit
    * - ``cfa``
-     - t14f on s18h
-     - 374.1, each slice at 80.4
-     - 6.33%
-     - 6.20%
+     - t14h on s18h
+     - 116, each slice at 23.0
+     - 1.81%
+     - 1.77%
      - 2%
    * - ``cfa_slice``
      - s18h
-     - 80.4
+     - 23.0
      - within the limit
      - within the limit
      - 1%
 
-The slice passes its 1%. The top misses its 2% at the nodes of the four slices, now that each slice counts with its
-own sign-off run's 80.4 mW. The top's earlier pass (t8, 1.61%) had the slices at 0 W. It has not yet been read whether
-the drop lies in the top's via stacks from M5 to M8 into the slices' straps or at the single node that the analysis
-gives each slice.
+The top's worst nodes are the slices' own. The analysis feeds each slice's whole current into its M5 straps at one
+point, on the slice's centre row, so about two thirds of the top's figure is the run along those 0.12 um straps to
+the nearest stack. In the slice the current enters along the whole of each strap. Before the memory views were corrected, the same layout
+read 6.33% and 6.20% with each slice at 80.4 mW (t14g).
 
 Routing layers
 ==============
@@ -807,8 +809,8 @@ least clock-to-pin time measured at FF was 41.9 ps (``pt_``), 58.7 ps (``cfg_bou
 Open items
 ==========
 
-Each item stands with its figure in ``signoff/pending`` or the README. The slice has none in ``signoff/pending``,
-because its run s18h passes.
+Each item stands with its figure in ``signoff/pending`` or the README. Neither level has a row in
+``signoff/pending``, because runs s18h and t14i pass.
 
 .. list-table:: Open items at hand-off
    :header-rows: 1
@@ -817,31 +819,28 @@ because its run s18h passes.
    * - Item
      - Figure
      - Run
+   * - clean rebuild
+     - no ``make signoff`` has run from an empty ``build/`` on the current flow, so the design is not signed off. The
+       levels were built stage by stage with the committed scripts, and the top's detailed route ran on s18e's slice
+       views.
+     - t14, s18h, t14i
+   * - top slew margin
+     - the worst slew is 0.3189 ns against 0.32 ns, at the buffer of the port ``scan_out[21]`` in shift mode, which
+       is still a ``BUFx2``: the ECO stage read the port with the functional mode's load. The stage now reads the
+       shift mode first, and no sign-off run has used that yet.
+     - t14i
+   * - flat scan-out margin
+     - the scan-out segment of ``u_slice1`` meets the functional budget by 1.6 ps in flat timing. Flat timing reads
+       that path about 46 ps worse than the top on the slices' timing views, and the cause is not read.
+     - t14i with s18h
    * - top static IR drop
-     - 6.33% on VDD and 6.20% on VSS against 2%, at the nodes of the four slices, with each slice at its own sign-off
-       run's 80.4 mW (374.1 mW in all). Whether the drop lies in the top's stacks into the slices or at the
-       analysis's single node for each slice has not been read.
-     - t14, t14f
-   * - top slew
-     - 1 pin over the 0.32 ns slew limit, ``port_buffer_19611379/Y`` (an output port's buffer) at 0.3202 ns at SS in
-       shift mode only. The ECO stage's split of slow nets, run on the functional mode alone, had brought t14's 70
-       pins to this one. The stage now also reads the shift mode and sizes up such a driver with a 10 ps margin, and
-       no run has used that yet.
-     - t14f
-   * - flat timing across both levels
-     - -2.6 ps of setup at SS in func from the last chain flip-flop of ``u_slice1`` to its ``scan_out`` port, which
-       has no station and carries the functional mode's 468 ps output budget. Every station, reset and configuration
-       segment meets setup by at least 192.2 ps, and every bus segment meets hold by at least 7.3 ps (drain data of
-       ``u_slice0`` at FF). The bus plan, section Segments, gives every segment.
-     - t14f with s18h
+     - 1.81% on VDD and 1.77% on VSS against 2%. About two thirds of it is the analysis's single entry point for each
+       slice's current on its M5 straps (section Power).
+     - t14h, t14i
    * - slice clock window
      - the slice's clock pins span 70 ps against the 55 ps of its share of the clock budget. The skew across both
-       levels still meets 100 ps (82.1 ps at SS).
-     - s18, t14f with s18h
-   * - clean rebuild
-     - no ``make signoff`` has run from an empty ``build/`` on the current flow. The levels were built stage by stage
-       with the committed scripts, and the top's detailed route ran on s18e's slice views.
-     - t14, s18h
+       levels still meets 100 ps (81.8 ps at SS).
+     - s18, t14i with s18h
    * - ECO stage's shift figure
      - the ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off
        times the shift mode clean. That figure is not understood yet.

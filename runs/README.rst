@@ -570,9 +570,42 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router
      - 51,482 cells
      - `top_closure.rst`
+   * - s18h-v
+     - 1bd018f (sign-off configuration) on s18h's database
+     - ``cfa_slice``
+     - whole sign-off run again with the memories at their estimated power (``--record``): SIGNOFF PASS, 23.0 mW
+     - +8.6
+     - 0.0
+     - +22.4 SS, +4.5 FF (func); +18.6 SS, +7.1 FF (shift)
+     - 0
+     - 0 router
+     - 16,363 cells
+     - `top_closure.rst` (t14h)
+   * - t14h
+     - 1bd018f on t14's detailed route (ECO and finish as t14g)
+     - ``cfa``
+     - whole sign-off run, stopped after power and ir (both pass, IR 1.81%); electrical as t14g
+     - +6.5
+     - 0.0
+     - +8.7 SS, +3.4 FF (func); +25.8 SS, +4.4 FF (shift)
+     - 0
+     - 0 router
+     - 51,482 cells
+     - `top_closure.rst`
+   * - t14i
+     - 67027f6 (ECO and finish) on t14's detailed route
+     - ``cfa``
+     - GDS, extracted; ECO split ahead of repair_design, scan-out margin; whole sign-off run (``--record``): SIGNOFF PASS
+     - +19.3
+     - 0.0
+     - +8.4 SS, +3.1 FF (func); +25.8 SS, +4.4 FF (shift); sign-off +2.6
+     - 0
+     - 0 router
+     - 51,495 cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
-`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14g).
+`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14i).
 
-`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s18h) and
-``signoff run signoff/cfa.toml --record`` (run t14g), whose record check compares later runs with it.
+`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s18h-v) and
+``signoff run signoff/cfa.toml --record`` (run t14i), whose record check compares later runs with it.

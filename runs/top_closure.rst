@@ -314,3 +314,54 @@ view (``SIGNOFF PASS cfa_slice: 27 passed``, 23.0 mW) and the top's whole sign-o
 
 The worst nodes are still the slices' centre rows, so most of the figure is the analysis's single entry point
 rather than the mesh. The stack design is unchanged.
+
+Run t14i: sign-off passes
+-------------------------
+
+t14i reran the ECO stage and finish from t14's detailed route with three changes (67027f6, 7 threads), on s18h's
+slice signed off again with the corrected memory views (``SIGNOFF PASS cfa_slice: 27 passed``, 23.0 mW):
+
+* The load split runs ahead of ``repair_design``. After ``repair_design`` the port buffer of ``scan_out[21]``
+  read 285.7 ps in shift mode, not the 318.9 ps that a fresh session reads on the same route, so t14g's split passed
+  it by.
+* The split counts an output port as a load, since the timer lists an output port among a net's output pins and
+  the split had taken it for the net's driver.
+* The functional setup repair sees the ``scan_out`` ports' output budget 50 ps tighter. Flat timing of t14g read
+  ``u_slice1``'s chain end to ``scan_out[17]`` at -4.7 ps, where the top on the slices' views read the same path at
+  +41.4 ps. Most of the gap is the first top buffer after the slice pin (``place8084``), 144.4 ps flat against
+  76.2 ps on the view.
+
+::
+
+   slew_split: 53 nets within 10.0 of the slew limit, 50 split, 1 drivers sized up
+   slew_split: 17 nets within 10.0 of the slew limit, 15 split, 0 drivers sized up
+   [INFO RSZ-0094] Found 4 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 16 instances: 0 up, 0 up match, 0 down, 16 VT
+   eco: 85 cells new or resized, 0 removed, 17 changed in place or master, 173 nets to route again
+   eco: 0 violations left by the router
+
+The ECO's detailed route went 2,119, 158, 116, 2, 1, 1, then 0 violations. Once extracted, setup is +19.9 ps, hold
++8.4 ps SS and +3.1 ps FF in func, +25.8 ps SS and +4.4 ps FF in shift, with 51,495 cells. The whole sign-off run
+(``--record``):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 327 s
+   PASS  ir           2 of 2 items passed, 1053 s
+   PASS  levels       build/signoff/cfa_slice/report.json says PASS
+   SIGNOFF PASS cfa: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The worst slew is 0.3189 ns at the same port buffer, which is still a ``BUFx2``: the first pass reads the shift
+mode after the functional one, and a later probe showed that the timer keeps the port load of the first mode read
+once the net carries SPEF parasitics (42.38 fF with func's 5 fF port load, against 47.38 fF with shift's 10 fF).
+It passes on the input slew that the split's other buffers changed, not on its own sizing. Static IR drop is
+1.81% on VDD and 1.77% on VSS, 115.7 mW at TT.
+
+check-flat passes at both corners in both modes. The scan-out segment of ``u_slice1`` is now +1.6 ps at SS in
+func (t14g: -4.7 ps), the least station, reset and configuration setup +192.2 ps, and the least bus hold +7.3 ps
+(drain data of ``u_slice0`` at FF). The drain data station of ``u_slice3`` also ends at the port ``scan_out[9]``
+through its chain; check-flat now leaves that scan path to the design row with a note, where it had dropped it
+with a warning.
+
+check-clock on t14i with s18h passes at SS (81.8 ps of skew, 504.0 ps of insertion), TT (71.4 and 404.8 ps) and FF
+(72.7 and 353.2 ps).

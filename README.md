@@ -8,22 +8,21 @@ on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns
 
 ![Routed top](runs/cfa_route.png)
 
-The picture is the routed top (run t14g): the four slices in the die's corners (dark red, drawn as blocks), the band
+The picture is the routed top (run t14i): the four slices in the die's corners (dark red, drawn as blocks), the band
 of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
 egress beside the east edge.
 
-**The slice is signed off; the top is not.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes
-is derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um.
+**Both levels have passed their whole sign-off runs, but not yet in one `make signoff` from an empty `build/`, so
+the design is not signed off.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is derived
+in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um.
 
 The slice's run s18h (s18's detailed route through the ECO stage, `runs/slice_closure.rst`) ends
-`SIGNOFF PASS cfa_slice: 27 passed`. The top's latest run, t14g (t14's detailed route through the ECO stage once
-more, `runs/top_closure.rst`), is routed on the frozen outline with no router violation, and its whole sign-off run
-on s18h's slice ends
-`SIGNOFF FAIL cfa (not signed off): 26 passed; failed: electrical; open: ir`. The two misses are static IR drop
-(6.33% on VDD and 6.20% on VSS at the slices' nodes, against 2%, now that each slice counts with its own run's
-80.4 mW) and one output port buffer 0.2 ps over the 0.32 ns slew limit in shift mode (t14 had 70 pins over).
-check-clock passes on both routed levels (82.3 ps of skew and 503.7 ps of insertion at SS). Each miss stands in
-`signoff/pending` with its figure and cause. Each figure below names its run, and `runs/README.rst` names each run's commit.
+`SIGNOFF PASS cfa_slice: 27 passed`, again once the memories count at their estimated power (s18h-v, 23.0 mW).
+The top's run t14i (t14's detailed route through the ECO stage of commit 67027f6, `runs/top_closure.rst`) ends
+`SIGNOFF PASS cfa: 28 passed` on that slice. check-flat and check-clock pass on both routed levels (81.8 ps of
+skew and 504.0 ps of insertion at SS). Both levels were built stage by stage in working copies, and the top's route
+ran on s18e's slice views, which differ from s18h's by less than 0.01 ps. The release run, `make signoff` from an
+empty `build/`, has not finished yet. Each figure below names its run, and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,21 +33,22 @@ check-clock passes on both routed levels (82.3 ps of skew and 503.7 ps of insert
 | Slice setup slack at SS | not negative | +8.6 ps extracted after the ECO stage (s18: -15.1 ps, word 0's addend path) | s18h |
 | Slice hold slack at SS and FF | not negative | +22.4 ps SS, +4.5 ps FF (func), +18.6 ps SS, +7.1 ps FF (shift), extracted | s18h |
 | Slice routing | no violation | 0 router violations (s18 and s18e: 1, at word 2's macro pin edge; s16: 47) | s18h |
-| Top setup slack at SS | not negative | +6.5 ps extracted after the ECO stage (t14f: +2.7 ps; t8: -41.4 ps, reset register to the root table's gate enables) | t14g |
-| Top hold slack at SS and FF | not negative | +8.7 ps SS, +3.4 ps FF (func), +25.8 ps SS, +4.4 ps FF (shift), extracted (t8: -29.1 ps at the egress) | t14g |
-| Top routing | no violation | 0 router violations after 12 iterations, and again after the ECO stage (t8: 4 after 25) | t14, t14f, t14g |
-| Inter-level bus segments, flat extracted timing | not negative | setup at least +192.2 ps on every station, reset and configuration segment, but -4.7 ps at SS in func from `u_slice1`'s chain end to its `scan_out` port (t14f: -2.6 ps); hold at least +7.3 ps (drain data of `u_slice0` at FF) | t14g with s18h |
+| Top setup slack at SS | not negative | +19.3 ps extracted after the ECO stage (t14g: +6.5 ps; t8: -41.4 ps, reset register to the root table's gate enables) | t14i |
+| Top hold slack at SS and FF | not negative | +8.4 ps SS, +3.1 ps FF (func), +25.8 ps SS, +4.4 ps FF (shift), extracted; sign-off's least +2.6 ps (t8: -29.1 ps at the egress) | t14i |
+| Top routing | no violation | 0 router violations after 12 iterations, and again after the ECO stage (t8: 4 after 25) | t14, t14i |
+| Inter-level bus segments, flat extracted timing | not negative | setup at least +192.2 ps on every station, reset and configuration segment and +1.6 ps on the scan-out segment of `u_slice1` (t14g: -4.7 ps); hold at least +7.3 ps (drain data of `u_slice0` at FF) | t14i with s18h |
 | Slice starting utilization | 52% | 51.9% on the frozen outline | s16 |
 | Channel between slices of a row | at most 12 um | 8.4 um | t8, t9 |
 | Die outline | 2:1, long side east-west, fixed at RTL freeze: slice at most 10,412 um², die at most 60,094 um² | slice 169.128 x 61.56 um (10,411.5 um²), die 346.68 x 173.34 um (60,093.5 um²) | s16, t9 |
 | Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
 | Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
-| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,482 as routed | t14g |
-| Clock insertion delay | under 595 ps | 503.7 ps at SS, flat extracted (t14f: 503.1 ps; t8 with s15: 596.0 ps) | t14g with s18h |
-| Clock skew across both levels | at most 100 ps | 82.3 ps at SS, flat extracted (t14f: 82.1 at SS, 71.8 at TT, 73.0 at FF; t8 with s15: 180.8 ps) | t14g with s18h |
-| Static IR drop | 1% slice, 2% top | slice passes at 80.4 mW; top 6.33% VDD and 6.20% VSS at the slices' nodes, with each slice at 80.4 mW (374.1 mW in all; t8 passed with the slices at 0 W) | s18h, t14f, t14g |
-| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | s18h, t14, t14f, t14g |
+| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,495 as routed | t14i |
+| Clock insertion delay | under 595 ps | 504.0 ps at SS, flat extracted (t8 with s15: 596.0 ps) | t14i with s18h |
+| Clock skew across both levels | at most 100 ps | 81.8 ps at SS, 71.4 at TT, 72.7 at FF, flat extracted (t8 with s15: 180.8 ps) | t14i with s18h |
+| Static IR drop | 1% slice, 2% top | slice passes at 23.0 mW; top 1.81% VDD and 1.77% VSS at the slices' nodes, 115.7 mW in all (t14g: 6.33% with the kit's placeholder memory power) | s18h-v, t14h, t14i |
+| Slew at every pin, both modes | at most 0.32 ns | top 0.3189 ns at the port buffer of `scan_out[21]` in shift (t14g: 0.3202; t14: 70 pins over) | t14i |
+| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | s18h, t14i |
 
 ## RTL freeze
 
@@ -117,21 +117,21 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- `signoff/pending` lists the misses of the latest whole sign-off run of the top (t14g) and of the project's own
-  checks, each with its figure and cause. The slice has none: its run s18h passes.
-- Top static IR drop: 6.33% on VDD and 6.20% on VSS at the slices' nodes, against 2%, once each slice counts with
-  its own run's 80.4 mW (t14, t14f, t14g). Where the drop lies, in the top's stacks into the slices or at the analysis's single
-  node for each slice, has not been read.
-- Flat timing (`make check-flat`) misses by 4.7 ps of setup at SS in func from `u_slice1`'s last chain flip-flop to
-  its `scan_out` port, which has no station (t14g with s18h; t14f: 2.6 ps).
-- One output port buffer (`scan_out[21]`'s) is 0.2 ps over the slew limit in shift mode (t14f, t14g). The ECO stage
-  reads the shift mode too and sizes up a one-load driver within 10 ps of the limit, but the final database of t14g
-  still has a `BUFx2` there; whether the later timing repair undid the sizing was not read.
+- No `make signoff` has run from an empty `build/` on the current flow, so the design is not signed off. s18h and
+  t14i were built stage by stage in working copies with the committed scripts of the commits that
+  `runs/README.rst` names. `signoff/pending` holds no sign-off row.
+- The ECO stage now reads the shift mode first, since the timer keeps a port's load from the first mode read once
+  the net has SPEF parasitics; in t14i the port buffer of `scan_out[21]` passes at 0.3189 ns as a `BUFx2`, 1.1 ps
+  under the limit, because the split read it with the functional 5 fF load. That ordering has not yet run to a
+  sign-off.
+- The scan-out segment of `u_slice1` meets the functional budget by 1.6 ps in flat timing (t14i), after the ECO
+  stage's setup repair saw the `scan_out` ports 50 ps tighter. Flat timing reads that path about 46 ps worse than
+  the top on the slices' timing views, mostly in the first top buffer after the slice pin; the cause of that gap is
+  not read.
+- The top's static IR drop passes at 1.81%, and about two thirds of it is the analysis's single entry point for each
+  slice's current on its M5 straps (`doc/integration.rst`, section Power).
 - The slice's clock pins span 70 ps (s18), over the 55 ps that the clock budget gives the slice (`doc/spec.rst`,
   section Clock tree). The skew across both levels still meets 100 ps on the routed levels (t14 with s18h: 82.1 ps).
-- No `make signoff` has run from an empty `build/` on the current flow: t14 and s18h were built stage by stage in
-  working copies with the committed scripts of the commits that `runs/README.rst` names, and the top's route ran on
-  s18e's slice views, which differ from s18h's by less than 0.01 ps.
 - The ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off times
   the shift mode clean; that figure of the stage is not understood yet.
 - Point latency is confirmed by the proof `formal/cfa_latency`, not by the bench: sign-off's design check rejects a
