@@ -12,7 +12,12 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_constraints func
+
+# Read the shift mode first. Once a port's net carries SPEF parasitics, the timer keeps the port load of the first
+# mode read and ignores a later set_load: read after func, scan_out[21]'s buffer had func's 5 fF and 285.7 ps of slew
+# in place of 318.9 ps, so the split passed it by (t14g, t14i). The shift loads (10 fF on every output) are the
+# larger in both levels, so the functional repair then sees its output ports a little heavier than they are.
+read_constraints shift
 
 # Worst setup and hold of one mode at each corner, with scan_en as that mode holds it
 proc report_slacks {label mode} {
@@ -24,12 +29,11 @@ proc report_slacks {label mode} {
   }
 }
 
-# Read the shift mode over the functional one, and back, where both are timed. Each mode's SDC sets the same clock,
-# case analysis, port delays and loads, so every command replaces its counterpart from the other mode.
-report_slacks before func
-read_constraints shift
+# Read the functional mode over the shift one, where both are timed. Each mode's SDC sets the same clock,
+# case analysis and port delays, so every command replaces its counterpart from the other mode.
 report_slacks before shift
 read_constraints func
+report_slacks before func
 
 # Record every net's pins and every cell's master and place, to find what the repair changes
 proc net_pins {net} {
