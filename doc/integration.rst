@@ -94,8 +94,9 @@ was made from. The target fails when one of its inputs is missing and never star
      - ``cfa/edge_pins.csv``
      - the top's final database (see Pin order below)
 
-The hand-off was made from the final files of top run t14f and slice run s18h, the runs that the MANIFEST names. The
-MANIFEST also names commit 0463f40 with a modified working tree, so that hand-off is not one of a clean commit.
+The hand-off was made from the final files of top run t14i and slice run s18h, the runs that the MANIFEST names,
+in a clean checkout of commit ece827a (``handoff: PASS``). The three SPEF files of a level are the same file,
+because one set of RC rules serves every corner.
 
 Clock
 =====
