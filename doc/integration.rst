@@ -807,6 +807,13 @@ derate). Hold does not depend on the period, so the shift mode takes the same mi
 least clock-to-pin time measured at FF was 41.9 ps (``pt_``), 58.7 ps (``cfg_bound``), 73.9 ps (``dr_``) and
 73.4 ps (``rst_n``).
 
+The timing views drive each output pin from a table of delay and slew against load, so they leave out the
+resistance of the wire inside the slice behind the pin. A long top net from an output pin therefore reads faster
+and sharper on the views than it is: 141 um from ``u_slice1``'s ``scan_out[2]``, flat timing read 475.5 ps of slew
+where the top on the views met the 320 ps limit (run t14j). The top puts a ``BUFx8`` beside every output pin whose
+net reaches farther than 50 um, and check-flat holds every pin of both levels to the slew limit. Do the same if you
+place the slice yourself.
+
 Open items
 ==========
 

@@ -365,3 +365,39 @@ with a warning.
 
 check-clock on t14i with s18h passes at SS (81.8 ps of skew, 504.0 ps of insertion), TT (71.4 and 404.8 ps) and FF
 (72.7 and 353.2 ps).
+
+Run t14j: shift mode read first
+-------------------------------
+
+t14j reran the ECO stage from t14's detailed route with the shift mode read first (5fe9bec, 6 threads). A probe
+on t14's route had shown that once a net carries SPEF parasitics, the timer keeps the port load of the first mode
+read: ``scan_out[21]``'s buffer drove 42.38 fF after reading func then shift, and 47.38 fF after shift alone, and
+neither ``sta::delays_invalid`` nor a second ``set_load`` changed it. Read first, the shift mode's loads (10 fF on
+every output, the larger in both levels) hold for the whole session.
+
+::
+
+   slew_split: 54 nets within 10.0 of the slew limit, 50 split, 2 drivers sized up
+   slew_split: 17 nets within 10.0 of the slew limit, 15 split, 0 drivers sized up
+   eco: 75 cells new or resized, 0 removed, 7 changed in place or master, 138 nets to route again
+
+The ECO's detailed route went 2,038, 141, 87, 17, 16, 16, then 0 violations. The whole sign-off run ends
+``SIGNOFF PASS cfa: 28 passed`` with setup +4.1 ps and hold +2.5 ps. The port buffer is sized up, and the worst
+slew is now 0.3169 ns at ``u_station1.x[3]``'s data pin. check-clock passes, and check-flat fails on one segment:
+
+::
+
+   flat: scan out      from slice       u_slice1  SS  func   setup     -0.5 hold    265.1
+
+The flat path shows the cause of the gap between flat timing and the top on the slices' views. From
+``u_slice1``'s ``scan_out[2]`` the top net runs 141 um to its first buffer, and flat timing, which includes the
+slice's own wire behind the pin, reads 475.5 ps of slew and 157.8 ps of wire delay there:
+
+::
+
+      43.1   15.0   42.3  595.3 v u_slice1/wire1410/Y (BUFx16f_ASAP7_75t_R)
+            475.5  157.8  753.2 v wire5302/A (BUFx16f_ASAP7_75t_R)
+
+The slice's timing view drives its output pin from a table of delay and slew against load, which leaves out the
+resistance of the wire inside the slice, so the top on the views met the slew limit there and saw 46 ps more
+setup slack. The flat figure is the closer one, and the pin is over the slew limit in it.

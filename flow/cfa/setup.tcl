@@ -99,3 +99,7 @@ set clock_balance_script flow/cfa/clock_balance.tcl
 # flat timing and the slices' timing views
 set scan_out_budget 468
 set flat_view_margin 50.0
+
+# Longest top net that a slice output pin drives without a buffer beside the pin, and that buffer
+set block_output_reach 50.0
+set block_output_buffer BUFx8_ASAP7_75t_L

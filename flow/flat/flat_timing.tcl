@@ -499,6 +499,25 @@ foreach row $rows {
 close $channel
 puts "flat: wrote $csv"
 
+# Slew at every pin of both levels. The top's sign-off reads the slices through their timing views, which drive
+# an output pin without the wire behind it, so a top net from a slice pin can be over the limit in flat timing
+# alone (t14j: 475.5 ps at wire5302/A).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_pins {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+    lappend slew_pins "$pin $slew"
+  } elseif {[string match *VIOLATED* $line]} {
+    lappend failures "unparsed line of the slew report: $line"
+  }
+}
+puts "flat: [llength $slew_pins] pins over the slew limit[expr {[llength $slew_pins] ? ", first [lrange $slew_pins 0 2]" : ""}]"
+if {[llength $slew_pins]} {
+  lappend failures "[llength $slew_pins] pins over the slew limit, first [lindex $slew_pins 0] ps"
+}
+
 # Fail on a segment that matches no path or on a negative slack
 foreach row $rows {
   lassign $row group segment slice - - setup hold

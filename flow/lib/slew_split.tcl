@@ -90,3 +90,55 @@ proc split_slow_nets {buffer margin} {
   puts "slew_split: [dict size $slow_nets] nets within $margin of the slew limit, $split_nets split, $resized drivers sized up"
   return [expr {$split_nets + $resized}]
 }
+
+# Put a buffer beside each output pin of a hardened block whose net reaches farther than reach um, and return how
+# many were inserted. The block's timing view drives its output pins without the resistance of the wire inside the
+# block, so the top alone never sees such a net as slow.
+proc buffer_block_outputs {master buffer reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set bounds [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "buffer_block_outputs: pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
+      }
+
+      # Loads and the farthest of them
+      set loads {}
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+        lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+      if {![llength $loads] || [llength [$net getBTerms]] || $far <= $reach * $units} continue
+
+      # Stand the buffer 1.5 um outside the block edge nearest the pin
+      set offset [expr {1.5 * $units}]
+      set edges [list \
+        [list [expr {$pin_x - [$bounds xMin]}] [expr {[$bounds xMin] - $offset}] $pin_y] \
+        [list [expr {[$bounds xMax] - $pin_x}] [expr {[$bounds xMax] + $offset}] $pin_y] \
+        [list [expr {$pin_y - [$bounds yMin]}] $pin_x [expr {[$bounds yMin] - $offset}]] \
+        [list [expr {[$bounds yMax] - $pin_y}] $pin_x [expr {[$bounds yMax] + $offset}]]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+      set sta_net [get_nets -quiet [$net getName]]
+      if {[llength $sta_net] != 1} {
+        error "buffer_block_outputs: net [$net getName] is not found by the timer"
+      }
+      incr inserted
+      insert_buffer -buffer_cell $buffer -net $sta_net -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name block_output_$inserted -net_name block_output_net_$inserted
+    }
+  }
+  puts "block_outputs: $inserted buffers beside the pins of $master"
+  return $inserted
+}

@@ -85,6 +85,13 @@ set setup_margin 5
 set hold_margin 3
 scan_enable_free
 source flow/lib/slew_split.tcl
+
+# Buffer the top's long nets from the slices' output pins beside the pins, because the slices' timing views leave
+# out the resistance of the wire inside the slice: flat timing read 475.5 ps of slew, 157.8 ps of wire delay, at
+# the first top buffer 141 um from u_slice1's scan_out[2], where the top on the views met the slew limit (t14j)
+if {[info exists block_output_reach]} {
+  buffer_block_outputs cfa_slice $block_output_buffer $block_output_reach
+}
 read_constraints shift
 scan_enable_free
 split_slow_nets $slew_split_buffer $slew_split_margin
