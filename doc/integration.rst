@@ -8,12 +8,13 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
-Both levels pass their whole sign-off runs, but the design is not signed off until one ``make signoff`` from an
-empty build gives that result, which has not run yet. Slice run s18h passes (``SIGNOFF PASS cfa_slice``, 27 checks
-passed), also with the memories at their estimated power (s18h-v). Top run t14i, which takes t14's detailed route
-through the ECO stage on s18h's slice, is routed on the frozen outline with no router violation and passes
-(``SIGNOFF PASS cfa``, 28 checks passed). Every figure below names the run that produced it. A figure that rests on
-the slice's abstract or timing model, or on the typical-only Liberty of the SRAM macros, is marked as an estimate.
+Both levels pass their whole sign-off runs, but the design is not signed off: the flat check of both levels
+fails on 11 pins over the slew limit, and one ``make signoff`` from an empty build has not run to its end. Slice
+run s18h passes (``SIGNOFF PASS cfa_slice``, 27 checks passed), also with the memories at their estimated power
+(s18h-v). Top run t14k, which takes t14's detailed route through the ECO stage on s18h's slice, is routed on the
+frozen outline with no router violation and passes (``SIGNOFF PASS cfa``, 28 checks passed). Every figure below
+names the run that produced it. A figure that rests on the slice's abstract or timing model, or on the
+typical-only Liberty of the SRAM macros, is marked as an estimate.
 
 .. list-table:: Sign-off figures of the two levels
    :header-rows: 1
@@ -21,22 +22,22 @@ the slice's abstract or timing model, or on the typical-only Liberty of the SRAM
 
    * - Figure
      - ``cfa_slice``, run s18h (s18h-v)
-     - ``cfa``, run t14i on s18h
+     - ``cfa``, run t14k on s18h
    * - Verdict
      - pass, 27 checks passed
      - pass, 28 checks passed
    * - Setup slack at SS, extracted (ps)
      - +8.6
-     - +19.3
+     - +4.3
    * - Hold slack, func, SS and FF (ps)
      - +22.4 and +4.5
-     - +8.4 and +3.1 (sign-off reads +2.6)
+     - +8.6 and +3.4 (sign-off reads +2.4)
    * - Hold slack, shift, SS and FF (ps)
      - +18.6 and +7.1
      - +25.8 and +4.4
    * - Cells as routed
      - 16,363
-     - 51,495
+     - 51,505
    * - Power at TT (mW), estimate
      - 23.0
      - 115.7, each slice counted at 23.0
@@ -51,7 +52,7 @@ the slice's abstract or timing model, or on the typical-only Liberty of the SRAM
      - 1.81% VDD and 1.77% VSS, within 2%
    * - Slew, capacitance and fanout
      - pass
-     - pass (worst slew 0.3189 ns in shift, ``port_buffer_19611379/Y``)
+     - pass (worst slew 0.3154 ns); flat timing of both levels: 11 pins over, up to 0.3747 ns
 
 Hand-off views
 ==============
@@ -817,8 +818,8 @@ place the slice yourself.
 Open items
 ==========
 
-Each item stands with its figure in ``signoff/pending`` or the README. Neither level has a row in
-``signoff/pending``, because runs s18h and t14i pass.
+Each item stands with its figure in ``signoff/pending`` or the README. Neither level has a sign-off row in
+``signoff/pending``, because runs s18h and t14k pass; the flat check has one.
 
 .. list-table:: Open items at hand-off
    :header-rows: 1
@@ -831,24 +832,21 @@ Each item stands with its figure in ``signoff/pending`` or the README. Neither l
      - no ``make signoff`` has run from an empty ``build/`` on the current flow, so the design is not signed off. The
        levels were built stage by stage with the committed scripts, and the top's detailed route ran on s18e's slice
        views.
-     - t14, s18h, t14i
-   * - top slew margin
-     - the worst slew is 0.3189 ns against 0.32 ns, at the buffer of the port ``scan_out[21]`` in shift mode, which
-       is still a ``BUFx2``: the ECO stage read the port with the functional mode's load. The stage now reads the
-       shift mode first, and no sign-off run has used that yet.
-     - t14i
-   * - flat scan-out margin
-     - the scan-out segment of ``u_slice1`` meets the functional budget by 1.6 ps in flat timing. Flat timing reads
-       that path about 46 ps worse than the top on the slices' timing views, and the cause is not read.
-     - t14i with s18h
+     - t14, s18h, t14k
+   * - flat slew behind ``cfg_bound``
+     - 11 pins over the 0.32 ns slew limit at SS in flat timing of both levels, all hold buffers in the slices' pin
+       strips behind ``cfg_bound`` inputs (worst ``u_slice1/hold2729/A``, 0.3747 ns). The bin bounds have no station,
+       and the top on the slices' timing views sees only their pins' capacitance. Every bus segment meets setup and
+       hold (scan-out of ``u_slice1`` +28.7 ps, scan-in +6.5 ps).
+     - t14k with s18h
    * - top static IR drop
      - 1.81% on VDD and 1.77% on VSS against 2%. About two thirds of it is the analysis's single entry point for each
        slice's current on its M5 straps (section Power).
-     - t14h, t14i
+     - t14h, t14k
    * - slice clock window
      - the slice's clock pins span 70 ps against the 55 ps of its share of the clock budget. The skew across both
-       levels still meets 100 ps (81.8 ps at SS).
-     - s18, t14i with s18h
+       levels still meets 100 ps (82.1 ps at SS).
+     - s18, t14k with s18h
    * - ECO stage's shift figure
      - the ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off
        times the shift mode clean. That figure is not understood yet.

@@ -603,9 +603,31 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router
      - 51,495 cells
      - `top_closure.rst`
+   * - t14j
+     - 5fe9bec (ECO and finish) on t14's detailed route
+     - ``cfa``
+     - GDS, extracted; ECO reading the shift mode first; whole sign-off run: SIGNOFF PASS; check-flat fails (-0.5 ps)
+     - +4.1
+     - 0.0
+     - +8.7 SS, +3.4 FF (func); +25.8 SS, +4.4 FF (shift); sign-off +2.5
+     - 0
+     - 0 router
+     - 51,495 cells
+     - `top_closure.rst`
+   * - t14k
+     - cfeeb33 (ECO and finish) on t14's detailed route
+     - ``cfa``
+     - GDS, extracted; buffers beside the slice output pins; whole sign-off run (``--record``): SIGNOFF PASS; check-flat fails on 11 pins over the slew limit
+     - +4.3
+     - 0.0
+     - +8.6 SS, +3.4 FF (func); +25.8 SS, +4.4 FF (shift); sign-off +2.4
+     - 0
+     - 0 router
+     - 51,505 cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
-`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14i).
+`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14k).
 
 `signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s18h-v) and
-``signoff run signoff/cfa.toml --record`` (run t14i), whose record check compares later runs with it.
+``signoff run signoff/cfa.toml --record`` (run t14k), whose record check compares later runs with it.

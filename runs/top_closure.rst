@@ -401,3 +401,54 @@ slice's own wire behind the pin, reads 475.5 ps of slew and 157.8 ps of wire del
 The slice's timing view drives its output pin from a table of delay and slew against load, which leaves out the
 resistance of the wire inside the slice, so the top on the views met the slew limit there and saw 46 ps more
 setup slack. The flat figure is the closer one, and the pin is over the slew limit in it.
+
+Run t14k: buffers beside the slice output pins
+----------------------------------------------
+
+t14k reran the ECO stage from t14's detailed route with a ``BUFx8`` beside each slice output pin whose top net
+reaches farther than 50 um (cfeeb33, 6 threads). check-flat now also holds every pin of both levels to the slew
+limit, and it failed on t14j's databases as it should, with 14 pins over at SS in func:
+
+::
+
+   flat: 14 pins over the slew limit, first {wire5302/A 480.11} {wire5304/A 419.54} {u_slice1/hold2729/A 374.90}
+
+In t14k:
+
+::
+
+   block_outputs: 10 buffers beside the pins of cfa_slice
+   eco: 85 cells new or resized, 0 removed, 7 changed in place or master, 158 nets to route again
+   eco: 0 violations left by the router
+   SIGNOFF PASS cfa: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The ECO's detailed route went 2,143, 139, 89, 26, 21, 21, then 0 violations. Setup is +4.3 ps and hold +2.4 ps in
+sign-off, with 51,505 cells; the worst slew is 0.3154 ns. check-flat:
+
+.. list-table:: Flat timing and slew, t14j and t14k with s18h
+   :header-rows: 1
+
+   * - Figure
+     - t14j
+     - t14k
+   * - scan-out segment of ``u_slice1``, setup at SS in func (ps)
+     - -0.5
+     - +28.7
+   * - scan-in segment of ``u_slice1``, setup at SS in func (ps)
+     - +6.9
+     - +6.5
+   * - pins over the slew limit at SS (func and shift)
+     - 14 (func, one session run afterwards)
+     - 11
+   * - pins over the slew limit at FF
+     - not run (check added after t14j)
+     - 0
+
+The 11 pins left are all hold buffers in the slices' pin strips behind ``cfg_bound`` inputs (worst
+``u_slice1/hold2729/A``, 374.7 ps, behind ``cfg_bound[208]``). The bin bounds have no station: one register for
+each bit drives all four slices, and 411 of the 1,024 slice pins lie more than 50 um from their driver (t14g).
+The top on the slices' views sees only the pins' capacitance there. Buffering every one of them in the ECO stage was
+judged too large a change for an incremental route, so the bounds need a station or pin buffers for each slice
+before routing. check-flat fails on them, and it stands in ``signoff/pending``.
+
+check-clock on t14k with s18h passes (SS: 82.1 ps of skew, 502.4 ps of insertion).

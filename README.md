@@ -8,7 +8,7 @@ on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns
 
 ![Routed top](runs/cfa_route.png)
 
-The picture is the routed top (run t14i): the four slices in the die's corners (dark red, drawn as blocks), the band
+The picture is the routed top (run t14k): the four slices in the die's corners (dark red, drawn as blocks), the band
 of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
 egress beside the east edge.
 
@@ -18,11 +18,13 @@ in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die
 
 The slice's run s18h (s18's detailed route through the ECO stage, `runs/slice_closure.rst`) ends
 `SIGNOFF PASS cfa_slice: 27 passed`, again once the memories count at their estimated power (s18h-v, 23.0 mW).
-The top's run t14i (t14's detailed route through the ECO stage of commit 67027f6, `runs/top_closure.rst`) ends
-`SIGNOFF PASS cfa: 28 passed` on that slice. check-flat and check-clock pass on both routed levels (81.8 ps of
-skew and 504.0 ps of insertion at SS). Both levels were built stage by stage in working copies, and the top's route
-ran on s18e's slice views, which differ from s18h's by less than 0.01 ps. The release run, `make signoff` from an
-empty `build/`, has not finished yet. Each figure below names its run, and `runs/README.rst` names each run's commit.
+The top's run t14k (t14's detailed route through the ECO stage of commit cfeeb33, `runs/top_closure.rst`) ends
+`SIGNOFF PASS cfa: 28 passed` on that slice, as t14i and t14j did with earlier ECO stages. check-clock passes
+(t14k: 82.1 ps of skew and 502.4 ps of insertion at SS). check-flat fails on t14k: every bus segment meets setup
+and hold, but 11 pins behind the slices' `cfg_bound` inputs are over the slew limit in flat timing, which the
+top's sign-off cannot see through the slices' timing views. Both levels were built stage by stage in working
+copies, and the release run, `make signoff` from an empty `build/`, has not finished yet. Each figure below names
+its run, and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,22 +35,22 @@ empty `build/`, has not finished yet. Each figure below names its run, and `runs
 | Slice setup slack at SS | not negative | +8.6 ps extracted after the ECO stage (s18: -15.1 ps, word 0's addend path) | s18h |
 | Slice hold slack at SS and FF | not negative | +22.4 ps SS, +4.5 ps FF (func), +18.6 ps SS, +7.1 ps FF (shift), extracted | s18h |
 | Slice routing | no violation | 0 router violations (s18 and s18e: 1, at word 2's macro pin edge; s16: 47) | s18h |
-| Top setup slack at SS | not negative | +19.3 ps extracted after the ECO stage (t14g: +6.5 ps; t8: -41.4 ps, reset register to the root table's gate enables) | t14i |
-| Top hold slack at SS and FF | not negative | +8.4 ps SS, +3.1 ps FF (func), +25.8 ps SS, +4.4 ps FF (shift), extracted; sign-off's least +2.6 ps (t8: -29.1 ps at the egress) | t14i |
-| Top routing | no violation | 0 router violations after 12 iterations, and again after the ECO stage (t8: 4 after 25) | t14, t14i |
-| Inter-level bus segments, flat extracted timing | not negative | setup at least +192.2 ps on every station, reset and configuration segment and +1.6 ps on the scan-out segment of `u_slice1` (t14g: -4.7 ps); hold at least +7.3 ps (drain data of `u_slice0` at FF) | t14i with s18h |
+| Top setup slack at SS | not negative | +4.3 ps extracted after the ECO stage (t14i: +19.3 ps; t8: -41.4 ps, reset register to the root table's gate enables) | t14k |
+| Top hold slack at SS and FF | not negative | +8.6 ps SS, +3.4 ps FF (func), +25.8 ps SS, +4.4 ps FF (shift), extracted; sign-off's least +2.4 ps (t8: -29.1 ps at the egress) | t14k |
+| Top routing | no violation | 0 router violations after 12 iterations, and again after the ECO stage (t8: 4 after 25) | t14, t14k |
+| Inter-level bus segments, flat extracted timing | not negative | setup at least +192.2 ps on every station, reset and configuration segment, +28.7 ps on the scan-out and +6.5 ps on the scan-in segment of `u_slice1` (t14g: -4.7 ps scan-out); hold at least +7.3 ps (drain data of `u_slice0` at FF) | t14k with s18h |
 | Slice starting utilization | 52% | 51.9% on the frozen outline | s16 |
 | Channel between slices of a row | at most 12 um | 8.4 um | t8, t9 |
 | Die outline | 2:1, long side east-west, fixed at RTL freeze: slice at most 10,412 um², die at most 60,094 um² | slice 169.128 x 61.56 um (10,411.5 um²), die 346.68 x 173.34 um (60,093.5 um²) | s16, t9 |
 | Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
 | Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
-| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,495 as routed | t14i |
-| Clock insertion delay | under 595 ps | 504.0 ps at SS, flat extracted (t8 with s15: 596.0 ps) | t14i with s18h |
-| Clock skew across both levels | at most 100 ps | 81.8 ps at SS, 71.4 at TT, 72.7 at FF, flat extracted (t8 with s15: 180.8 ps) | t14i with s18h |
-| Static IR drop | 1% slice, 2% top | slice passes at 23.0 mW; top 1.81% VDD and 1.77% VSS at the slices' nodes, 115.7 mW in all (t14g: 6.33% with the kit's placeholder memory power) | s18h-v, t14h, t14i |
-| Slew at every pin, both modes | at most 0.32 ns | top 0.3189 ns at the port buffer of `scan_out[21]` in shift (t14g: 0.3202; t14: 70 pins over) | t14i |
-| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | s18h, t14i |
+| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,505 as routed | t14k |
+| Clock insertion delay | under 595 ps | 502.4 ps at SS, flat extracted (t14i: 504.0 ps; t8 with s15: 596.0 ps) | t14k with s18h |
+| Clock skew across both levels | at most 100 ps | 82.1 ps at SS, flat extracted (t14i: 81.8 at SS, 71.4 at TT, 72.7 at FF; t8 with s15: 180.8 ps) | t14k with s18h |
+| Static IR drop | 1% slice, 2% top | slice passes at 23.0 mW; top 1.81% VDD and 1.77% VSS at the slices' nodes, 115.7 mW in all (t14g: 6.33% with the kit's placeholder memory power) | s18h-v, t14h, t14k |
+| Slew at every pin, both modes | at most 0.32 ns | top sign-off 0.3154 ns (t14g: 0.3202; t14: 70 pins over); flat timing of both levels: 11 pins over at SS, up to 0.3747 ns behind the slices' `cfg_bound` inputs | t14k with s18h |
+| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | s18h, t14k |
 
 ## RTL freeze
 
@@ -117,17 +119,14 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- No `make signoff` has run from an empty `build/` on the current flow, so the design is not signed off. s18h and
-  t14i were built stage by stage in working copies with the committed scripts of the commits that
-  `runs/README.rst` names. `signoff/pending` holds no sign-off row.
-- The ECO stage now reads the shift mode first, since the timer keeps a port's load from the first mode read once
-  the net has SPEF parasitics; in t14i the port buffer of `scan_out[21]` passes at 0.3189 ns as a `BUFx2`, 1.1 ps
-  under the limit, because the split read it with the functional 5 fF load. That ordering has not yet run to a
-  sign-off.
-- The scan-out segment of `u_slice1` meets the functional budget by 1.6 ps in flat timing (t14i), after the ECO
-  stage's setup repair saw the `scan_out` ports 50 ps tighter. Flat timing reads that path about 46 ps worse than
-  the top on the slices' timing views, mostly in the first top buffer after the slice pin; the cause of that gap is
-  not read.
+- No `make signoff` has run to its end from an empty `build/` on the current flow, so the design is not signed off.
+  s18h and t14k were built stage by stage in working copies with the committed scripts of the commits that
+  `runs/README.rst` names.
+- check-flat fails on t14k (`signoff/pending`): 11 pins over the 0.32 ns slew limit at SS, all hold buffers in the
+  slices' pin strips behind `cfg_bound` inputs, worst 0.3747 ns. The bin bounds have no station, and one register
+  for each bit drives all four slices. The slices' timing views drive and load their pins without the wire inside
+  the slice, so the top's sign-off cannot see these pins. The ECO stage now buffers long nets at the slices' output
+  pins (t14k: the scan-out segment went from -0.5 to +28.7 ps), but not at their 411 far `cfg_bound` inputs.
 - The top's static IR drop passes at 1.81%, and about two thirds of it is the analysis's single entry point for each
   slice's current on its M5 straps (`doc/integration.rst`, section Power).
 - The slice's clock pins span 70 ps (s18), over the 55 ps that the clock budget gives the slice (`doc/spec.rst`,
