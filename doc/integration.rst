@@ -829,10 +829,11 @@ Each item stands with its figure in ``signoff/pending`` or the README. Neither l
      - Figure
      - Run
    * - clean rebuild
-     - no ``make signoff`` has run from an empty ``build/`` on the current flow, so the design is not signed off. The
-       levels were built stage by stage with the committed scripts, and the top's detailed route ran on s18e's slice
-       views.
-     - t14, s18h, t14k
+     - no ``make signoff`` has run to its end from an empty ``build/`` on the current flow, so the design is not
+       signed off. The levels were built stage by stage with the committed scripts, and the top's detailed route ran
+       on s18e's slice views. The rehearsal r1 rebuilt the slice as s18h and routed the top to 0 violations, then
+       stopped in the top's ECO stage on a pin with no access point (DRT-1231).
+     - t14, s18h, t14k, r1
    * - flat slew behind ``cfg_bound``
      - 11 pins over the 0.32 ns slew limit at SS in flat timing of both levels, all hold buffers in the slices' pin
        strips behind ``cfg_bound`` inputs (worst ``u_slice1/hold2729/A``, 0.3747 ns). The bin bounds have no station,

@@ -625,6 +625,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router
      - 51,505 cells
      - `top_closure.rst`
+   * - r1
+     - 67027f6, brought to 5fe9bec before any ECO stage ran
+     - both
+     - ``make signoff`` from an empty build: slice to GDS as s18h; top detailed route to 0 violations; top ECO stage stopped on DRT-1231
+     - slice +8.6; top -14.4 at global route
+     - 0.0
+     - slice as s18h
+     - 0
+     - slice 0, top 0 before the ECO
+     - 16,363 slice cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14k).

@@ -452,3 +452,37 @@ judged too large a change for an incremental route, so the bounds need a station
 before routing. check-flat fails on them, and it stands in ``signoff/pending``.
 
 check-clock on t14k with s18h passes (SS: 82.1 ps of skew, 502.4 ps of insertion).
+
+Release rehearsal r1: make signoff from an empty build
+-----------------------------------------------------
+
+r1 ran ``make signoff THREADS=8`` in a clean clone of 67027f6 with an empty ``build/``, from 01:58. At 02:58, while
+the slice was in its detailed route and before either level's ECO stage ran, the clone was brought forward to
+5fe9bec (records, pending and the ECO stage reading the shift mode first), so r1 is a rehearsal and not the
+release run.
+
+.. list-table:: Run r1 by stage
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Result
+   * - ``cfa_slice``
+     - synthesis 01:58, clock tree 02:04 to 02:08, global route 02:12, detailed route to 03:07, ECO and finish to
+       03:26, views to 03:27
+     - the same as s18h: 1 router violation, cleared by the ECO stage's macro edge step; 16,363 cells; setup
+       +8.6 ps; hold +22.4 and +4.5 ps (func), +18.6 and +7.1 ps (shift)
+   * - ``cfa``
+     - synthesis 03:29, clock tree 03:35 to 03:46, global route 04:00 (-14.4 ps), detailed route 35,745, 10,146,
+       9,103, 1,306, 395, 115, 50, 25, 25, then 0 violations at 05:01
+     - the ECO stage stopped at 05:16 in its detailed route
+
+::
+
+   [ERROR DRT-1231] Pin u_front.u_ingress.ingress_data\[218\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 214 DRT-1231
+   make: *** [flow/cfa/block.mk:19: build/cfa/5_3_eco.odb] Error 1
+
+The flip-flop was not changed by the ECO; cells placed beside it took its pin's access. The ECO stage now catches
+that error, destroys the wires of every net on the named cell and routes again, at most twice. Neither level's
+sign-off ran in r1, since ``make signoff`` runs the sign-off after both levels are built.

@@ -12,8 +12,8 @@ The picture is the routed top (run t14k): the four slices in the die's corners (
 of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
 egress beside the east edge.
 
-**Both levels have passed their whole sign-off runs, but not yet in one `make signoff` from an empty `build/`, so
-the design is not signed off.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is derived
+**Both levels have passed their whole sign-off runs, but not in one `make signoff` from an empty `build/`, and the
+flat check fails, so the design is not signed off.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is derived
 in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um.
 
 The slice's run s18h (s18's detailed route through the ECO stage, `runs/slice_closure.rst`) ends
@@ -23,8 +23,8 @@ The top's run t14k (t14's detailed route through the ECO stage of commit cfeeb33
 (t14k: 82.1 ps of skew and 502.4 ps of insertion at SS). check-flat fails on t14k: every bus segment meets setup
 and hold, but 11 pins behind the slices' `cfg_bound` inputs are over the slew limit in flat timing, which the
 top's sign-off cannot see through the slices' timing views. Both levels were built stage by stage in working
-copies, and the release run, `make signoff` from an empty `build/`, has not finished yet. Each figure below names
-its run, and `runs/README.rst` names each run's commit.
+copies. The rehearsal of the release run, `make signoff` from an empty `build/` (r1), stopped in the top's ECO
+stage. Each figure below names its run, and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -121,7 +121,10 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 - No `make signoff` has run to its end from an empty `build/` on the current flow, so the design is not signed off.
   s18h and t14k were built stage by stage in working copies with the committed scripts of the commits that
-  `runs/README.rst` names.
+  `runs/README.rst` names. The rehearsal r1 (`make signoff` from an empty `build/`) rebuilt the slice exactly as
+  s18h and routed the top to 0 violations, then stopped in the top's ECO stage on DRT-1231 (a flip-flop's scan
+  enable pin with no access point beside the new cells). The ECO stage now destroys that cell's wires and routes
+  again; on r1's route it caught the error and was routing again when this commit was made, with no result yet.
 - check-flat fails on t14k (`signoff/pending`): 11 pins over the 0.32 ns slew limit at SS, all hold buffers in the
   slices' pin strips behind `cfg_bound` inputs, worst 0.3747 ns. The bin bounds have no station, and one register
   for each bit drives all four slices. The slices' timing views drive and load their pins without the wire inside
