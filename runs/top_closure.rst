@@ -483,6 +483,11 @@ release run.
    Error: eco.tcl, 214 DRT-1231
    make: *** [flow/cfa/block.mk:19: build/cfa/5_3_eco.odb] Error 1
 
-The flip-flop was not changed by the ECO; cells placed beside it took its pin's access. The ECO stage now catches
-that error, destroys the wires of every net on the named cell and routes again, at most twice. Neither level's
-sign-off ran in r1, since ``make signoff`` runs the sign-off after both levels are built.
+The flip-flop was not changed by the ECO; cells placed beside it took its pin's access. Neither level's sign-off
+ran in r1, since ``make signoff`` runs the sign-off after both levels are built.
+
+A retry was tried on r1's detailed route with the ECO stage of cfeeb33: catch the error, destroy the wires of every
+net on the named cell and run ``detailed_route`` again in the same session. The same pin stopped the first pass
+again (so the stop does not depend on the flow's ECO changes), and the second pass ran every iteration at 1,463
+violations and ended there, so the retry was taken out again. The fix must keep the new cells off that pin's access,
+or run the second route in a new session.

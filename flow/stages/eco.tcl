@@ -218,43 +218,7 @@ set iterations $route_iterations
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
-
-# Route again when the router stops on a pin with no access point (DRT-1231), after destroying the wires of every net
-# on that pin's cell too: the release rehearsal stopped so on an untouched flip-flop's SE pin beside new cells
-set attempts 0
-while {[catch {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {$failed} {
-    error $message
-  }
-} message]} {
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![llength $blocked] || [incr attempts] > 2} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $blocked {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: cell $inst_name of the blocked pin $pin is not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: pin $pin has no access point, the wires of $inst_name's nets are destroyed"
-  }
-}
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
 
 # Take the edge obstructions out again, and leave out of the count the violations against them alone, since those

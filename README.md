@@ -123,8 +123,8 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
   s18h and t14k were built stage by stage in working copies with the committed scripts of the commits that
   `runs/README.rst` names. The rehearsal r1 (`make signoff` from an empty `build/`) rebuilt the slice exactly as
   s18h and routed the top to 0 violations, then stopped in the top's ECO stage on DRT-1231 (a flip-flop's scan
-  enable pin with no access point beside the new cells). The ECO stage now destroys that cell's wires and routes
-  again; on r1's route it caught the error and was routing again when this commit was made, with no result yet.
+  enable pin with no access point beside the new cells). A second route in the same session, after destroying
+  that cell's wires, left 1,463 violations, so the stop stays open.
 - check-flat fails on t14k (`signoff/pending`): 11 pins over the 0.32 ns slew limit at SS, all hold buffers in the
   slices' pin strips behind `cfg_bound` inputs, worst 0.3747 ns. The bin bounds have no station, and one register
   for each bit drives all four slices. The slices' timing views drive and load their pins without the wire inside
