@@ -815,6 +815,13 @@ where the top on the views met the 320 ps limit (run t14j). The top puts a ``BUF
 net reaches farther than 50 um, and check-flat holds every pin of both levels to the slew limit. Do the same if you
 place the slice yourself.
 
+``write_timing_model`` gives the input pins no slew limit, so the top's repair and sign-off on such views never look at
+the slew that reaches a slice input. In run t14k one ``BUFx3`` drove ``cfg_bound[208]`` of all four slices over
+52 fF of wire, and flat timing read 374.7 ps at ``u_slice1``'s hold buffer behind the pin, 0.02 ps more than at the
+pin itself. The views stage therefore writes a ``max_transition`` on every input pin: the kit cells' 320 ps less the
+slew that the wire inside the slice adds up to the pin's loads (the tightest pin is 307 ps at SS on s18h). Your tools
+then hold each net into a slice to the limit of the cells behind it.
+
 Open items
 ==========
 

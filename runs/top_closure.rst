@@ -483,11 +483,62 @@ release run.
    Error: eco.tcl, 214 DRT-1231
    make: *** [flow/cfa/block.mk:19: build/cfa/5_3_eco.odb] Error 1
 
-The flip-flop was not changed by the ECO; cells placed beside it took its pin's access. Neither level's sign-off
-ran in r1, since ``make signoff`` runs the sign-off after both levels are built.
+Neither level's sign-off ran in r1, since ``make signoff`` runs the sign-off after both levels are built.
 
 A retry was tried on r1's detailed route with the ECO stage of cfeeb33: catch the error, destroy the wires of every
 net on the named cell and run ``detailed_route`` again in the same session. The same pin stopped the first pass
 again (so the stop does not depend on the flow's ECO changes), and the second pass ran every iteration at 1,463
 violations and ended there, so the retry was taken out again. The fix must keep the new cells off that pin's access,
 or run the second route in a new session.
+
+DRT-1231 in the ECO stage: a second session
+-------------------------------------------
+
+A probe of r1's route and of the retry's database found that neither the flip-flop nor any cell within 2 um of it
+moved or changed, and that its SE net (``scanbuf_leaf_68_net``, 30 pins) kept its pins and wire. The router stops
+with DRT-1231 when a worker's box holds a piece of a pin but none of the access points that pin access gave the
+pin, which depends on the worker grid and not on the ECO's cells. The ECO stage now catches the error, writes the
+pin's net to ``build/cfa/5_3_eco.reroute`` and runs itself again in a new session (at most three), which repeats
+the repair and destroys that net's wire with the changed ones. Trial on r1's route (7 threads, eco.tcl of this
+change):
+
+::
+
+   eco: session 1, 0 nets to route again in full
+   eco: 117 cells new or resized, 0 removed, 26 changed in place or master, 220 nets to route again
+   [ERROR DRT-1231] Pin u_front.u_ingress.ingress_data\[218\]$_DFF_P_/SE does not have access point
+   eco: pin u_front.u_ingress.ingress_data\[218\]$_DFF_P_/SE has no access point, its net scanbuf_leaf_68_net is routed again in full in session 2
+   eco: session 2, 1 nets to route again in full
+   [INFO DRT-0199]   Number of violations = 2481.
+   [INFO DRT-0199]   Number of violations = 191.
+   [INFO DRT-0199]   Number of violations = 85.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 violations left by the router
+
+The stage took 42 minutes, 15 of them in the second session's detailed route (13.2 GB peak). The repair in both
+sessions gave the same figures (setup +6.6 ps and hold +16.5 ps at SS, hold +3.1 ps at FF, in func). Finish and
+sign-off were not run on this database, because the release run rebuilds the top on the slice views of the next
+section.
+
+Slew limits on the slice's input pins
+-------------------------------------
+
+The 11 flat slew misses of t14k come from the slice's timing views. ``write_timing_model`` writes no
+``max_transition`` on an input pin, and the top's SDC sets none, so the top's repair and sign-off check no slew at a
+slice input. In flat timing of t14k one ``BUFx3`` (``place6354``) drove ``cfg_bound[208]`` of all four slices over
+51.9 fF of wire:
+
+::
+
+   4   54.0  299.5  103.8  662.9 ^ place6354/Y (BUFx3_ASAP7_75t_R)
+                    374.7   84.3  747.3 ^ u_slice1/hold2729/A (BUFx2_ASAP7_75t_R)
+
+Inside the slice the wire from the pin to that hold buffer adds 0.02 ps of slew (18.24 ps at the port, 18.26 ps at
+the buffer, on s18h's extraction), so the slew is the top's own. The views stage now gives every input pin of the
+timing view a ``max_transition``: the kit cells' 320 ps less the largest slew that the wire inside adds from the pin
+to its loads, rounded up to the next picosecond. On s18h that puts 316 of the 329 inputs at 319 ps and the tightest
+at 307 ps (SS) and 299 ps (FF). The views are otherwise unchanged (the SS file differs from s18h's only in those
+lines). The top's repair at placement and in the ECO stage and the top's sign-off then see each net into a slice
+against the limit of the cells behind the pin. The release run r2 is the first top built on these views.

@@ -6,6 +6,24 @@ load_stage 5_2_route {SS FF}
 set_routing
 set block [ord::get_db_block]
 
+# Start the list of nets to route again in full, which a session of this stage that the router stopped on a pin
+# without access point leaves to the next
+set attempt 1
+if {[info exists ::env(ECO_ATTEMPT)]} {
+  set attempt $::env(ECO_ATTEMPT)
+}
+set reroute_file $build_dir/5_3_eco.reroute
+if {$attempt == 1} {
+  file delete $reroute_file
+}
+set reroute_nets {}
+if {[file exists $reroute_file]} {
+  set channel [open $reroute_file]
+  set reroute_nets [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+puts "eco: session $attempt, [llength $reroute_nets] nets to route again in full"
+
 # Time on the extracted routes, which the extract stage wrote from the same database
 set spef $build_dir/5_2_route.spef
 foreach corner {SS FF} {
@@ -205,6 +223,13 @@ if {$route_violations > 0} {
 }
 
 # Destroy the changed nets' wires, so that the routers take them as new
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name to route again is not found"
+  }
+  dict set changed_nets $name $net
+}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -218,7 +243,42 @@ set iterations $route_iterations
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
+
+# Run the stage again in a new session when the router stops on a pin without access point (DRT-1231), with that
+# pin's net added to the nets routed in full. The top's ECO on the release rehearsal's route stopped so on an
+# untouched flip-flop's SE pin. A second detailed_route in the same session kept the first one's state and stayed at
+# 1,463 violations.
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} "$route_log $message"]
+  if {![llength $blocked] || $attempt >= 3} {
+    error "eco: detailed route failed in session $attempt: $message"
+  }
+  foreach {line pin} $blocked {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: cell $inst_name of the blocked pin $pin is not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    lappend reroute_nets [$net getName]
+    puts "eco: pin $pin has no access point, its net [$net getName] is routed again in full in session [expr {$attempt + 1}]"
+  }
+  set channel [open $reroute_file w]
+  puts $channel [join [lsort -unique $reroute_nets] "\n"]
+  close $channel
+  set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+  exec openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  exit 0
+}
 set violations [detailed_route_num_drvs]
 
 # Take the edge obstructions out again, and leave out of the count the violations against them alone, since those
