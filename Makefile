@@ -44,18 +44,40 @@ $(BUILD)/kit/%.lib: $(KIT_LIB)/%.lib flow/macro_liberty.py
 	@mkdir -p $(dir $@)
 	python3 flow/macro_liberty.py $< $@
 
-# Both levels to GDS, then sign-off of each and the project's own checks. Every step runs, and the target fails at
-# the end if any of them failed.
+# Sign-off of one level. A failed sign-off does not stop make, so that every step runs; the signoff target reads
+# each level's verdict from its log at the end.
+.PHONY: signoff-cfa_slice signoff-cfa
+signoff-cfa_slice: cfa_slice-final cfa_slice-views_final macro-views
+	@echo "signoff: cfa_slice"
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/cfa_slice.toml --out $(BUILD)/signoff/cfa_slice 2>&1 | tee $(BUILD)/signoff_cfa_slice.log || true
+
+# The top's static IR check reads the slice's own sign-off run
+signoff-cfa: cfa-final macro-views signoff-cfa_slice
+	@echo "signoff: cfa"
+	signoff run signoff/cfa.toml --out $(BUILD)/signoff/cfa 2>&1 | tee $(BUILD)/signoff_cfa.log || true
+
+# The project's own checks on both final levels, each one's result kept in build/own_checks.log
+OWN_CHECKS := check-targets check-four-state check-scan check-flat check-clock
+.PHONY: own-checks
+own-checks: cfa_slice-final cfa-final
+	@: > $(BUILD)/own_checks.log; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; fi; \
+	  echo "$$check $$result" | tee -a $(BUILD)/own_checks.log; \
+	done
+
+# Both levels to GDS, then sign-off of each and the project's own checks. With make -j2 the slice's sign-off runs
+# beside the top's build, and the own checks beside the top's sign-off. The target fails at the end if any level or
+# check failed.
 .PHONY: signoff
-signoff: cfa_slice-final cfa_slice-views_final cfa-final macro-views
+signoff: signoff-cfa_slice signoff-cfa own-checks
 	@failed=""; \
 	for config in cfa_slice cfa; do \
-	  echo "signoff: $$config"; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config 2>&1 | tee $(BUILD)/signoff_$$config.log; \
 	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
-	for check in check-targets check-four-state check-scan check-flat check-clock; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(OWN_CHECKS); do \
+	  grep -qx "$$check pass" $(BUILD)/own_checks.log || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: both levels pass and every own check passes"

@@ -89,7 +89,7 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 | `make cfa_slice-views_grt`, `make cfa_slice-views_final` | the slice's LEF abstract, Liberty for SS, TT and FF and the mean clock insertion of its flip-flops, one corner a session, on its global routes or once extracted |
 | `make cfa-final` | top to GDS on the routed slice's views (`SLICE_VIEWS=views` builds on the placed slice's) |
 | `make check-flat`, `make check-clock` | flat timing of every top-slice bus segment, and clock skew and insertion across both levels |
-| `make signoff` | both levels to GDS, `signoff` on each, and every own check |
+| `make -j2 signoff` | both levels to GDS, `signoff` on each and every own check; with `-j2` the slice's sign-off runs beside the top's build |
 | `make cfa-place` | top synthesized with the slice as a black box, floorplanned and placed on the slice's views |
 | `make ci`, `make check-targets` | the CI part of the flow and the target check |
 | `make check-four-state` | Icarus run from an all-unknown start: no unknown control output after reset |
