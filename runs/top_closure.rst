@@ -542,3 +542,15 @@ to its loads, rounded up to the next picosecond. On s18h that puts 316 of the 32
 at 307 ps (SS) and 299 ps (FF). The views are otherwise unchanged (the SS file differs from s18h's only in those
 lines). The top's repair at placement and in the ECO stage and the top's sign-off then see each net into a slice
 against the limit of the cells behind the pin. The release run r2 is the first top built on these views.
+
+The ECO stage's shift-mode figure
+---------------------------------
+
+The ECO stage prints the worst slack of each mode after its repair, and on r1's route it read -2,744.2 ps of setup
+in shift at SS (t14k: +2,490.9 ps), although sign-off times the shift mode separately and passed on every earlier
+database. A new session on the ECO's database, with the same sequence of constraints (shift, func, the tightened
+``scan_out`` delay, func, shift), reads the same figure from ``worst_slack`` and a TNS of -723,691.4 ps, while
+``find_timing_paths -slack_max 0`` finds no path at all and the worst path that it reports has +2,511.1 ps
+(``pt_tvalid`` to the ingress clock gate). The same session without the mode changes reads +2,511.1 ps. The figure
+therefore comes from the timer's worst-slack bookkeeping after the modes are read over each other, not from a path
+of the design, and the ECO stage's repair does not use it (it repairs in func only).
