@@ -551,6 +551,5 @@ in shift at SS (t14k: +2,490.9 ps), although sign-off times the shift mode separ
 database. A new session on the ECO's database, with the same sequence of constraints (shift, func, the tightened
 ``scan_out`` delay, func, shift), reads the same figure from ``worst_slack`` and a TNS of -723,691.4 ps, while
 ``find_timing_paths -slack_max 0`` finds no path at all and the worst path that it reports has +2,511.1 ps
-(``pt_tvalid`` to the ingress clock gate). The same session without the mode changes reads +2,511.1 ps. The figure
-therefore comes from the timer's worst-slack bookkeeping after the modes are read over each other, not from a path
+(``pt_tvalid`` to the ingress clock gate). The figure therefore comes from the timer's worst-slack bookkeeping after the modes are read over each other, not from a path
 of the design, and the ECO stage's repair does not use it (it repairs in func only).
