@@ -45,17 +45,18 @@ $(BUILD)/kit/%.lib: $(KIT_LIB)/%.lib flow/macro_liberty.py
 	python3 flow/macro_liberty.py $< $@
 
 # Sign-off of one level. A failed sign-off does not stop make, so that every step runs; the signoff target reads
-# each level's verdict from its log at the end.
+# each level's verdict from its log at the end. SIGNOFF_FLAGS passes --release or --record to both runs.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-cfa_slice signoff-cfa
 signoff-cfa_slice: cfa_slice-final cfa_slice-views_final macro-views
 	@echo "signoff: cfa_slice"
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/cfa_slice.toml --out $(BUILD)/signoff/cfa_slice 2>&1 | tee $(BUILD)/signoff_cfa_slice.log || true
+	signoff run signoff/cfa_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfa_slice 2>&1 | tee $(BUILD)/signoff_cfa_slice.log || true
 
 # The top's static IR check reads the slice's own sign-off run
 signoff-cfa: cfa-final macro-views signoff-cfa_slice
 	@echo "signoff: cfa"
-	signoff run signoff/cfa.toml --out $(BUILD)/signoff/cfa 2>&1 | tee $(BUILD)/signoff_cfa.log || true
+	signoff run signoff/cfa.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfa 2>&1 | tee $(BUILD)/signoff_cfa.log || true
 
 # The project's own checks on both final levels, each one's result kept in build/own_checks.log
 OWN_CHECKS := check-targets check-four-state check-scan check-flat check-clock
