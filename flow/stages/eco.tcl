@@ -84,6 +84,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Pad the clock pins of the top's registers that come more than 35 ps before the registers' mean, because the port
+# budgets count from that mean and allow 46.85 ps of skew at a port register. In release run r2 three egress
+# registers came 47.4 ps early at sign-off (ob_tuser[7] at 380.2 ps against a mean of 427.6 ps), and the same
+# register set the skew across both levels at 100.0 ps in flat timing. The slice's own window is left as it is.
+if {$design eq "cfa"} {
+  set mean [register_mean]
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[pin_arrival $inst CLK] < $mean - 35.0} {
+      insert_pad [$inst findITerm CLK] clkpad_eco_$padded
+      incr padded
+    }
+  }
+  puts [format "eco: %d registers more than 35 ps before the mean of %.1f ps padded" $padded $mean]
+}
+
 # Keep repair off the clock tree
 set clock_nets {}
 foreach net [$block getNets] {
@@ -110,12 +127,20 @@ source flow/lib/slew_split.tcl
 if {[info exists block_output_reach]} {
   buffer_block_outputs cfa_slice $block_output_buffer $block_output_reach
 }
+
+# Look 15 ps further on the top, because the fill that the finish stage adds raises the capacitance of the band's
+# long nets after this repair: an INVx1 driving one flip-flop 81 um away went from 22.6 to 25.0 fF and to 324.4 ps
+# at sign-off, outside the 10 ps margin (release run r2)
+set split_margin $slew_split_margin
+if {$design eq "cfa"} {
+  set split_margin [expr {$slew_split_margin + 15.0}]
+}
 read_constraints shift
 scan_enable_free
-split_slow_nets $slew_split_buffer $slew_split_margin
+split_slow_nets $slew_split_buffer $split_margin
 read_constraints func
 scan_enable_free
-split_slow_nets $slew_split_buffer $slew_split_margin
+split_slow_nets $slew_split_buffer $split_margin
 
 # Repair slew and capacitance, then setup at SS and hold at SS and FF in the functional mode. A net that the repair
 # changes loses its SPEF parasitics and is timed without wire, so the repair reads optimistic: +5.4 ps of setup on
@@ -131,6 +156,12 @@ scan_enable_low
 if {[info exists flat_view_margin]} {
   set scan_out_ports [get_ports {scan_out[*]}]
   set_output_delay {*}[at_mean_arrival clk] -max [expr {$scan_out_budget + $flat_view_margin}] $scan_out_ports
+
+  # Tighten the scan inputs the same way, since the SDC gives them the same budget. Flat timing read scan_in[25]
+  # into u_slice3's first hold buffer at -23.1 ps with 150 ps of slew at the slice pin, which the view's scalar
+  # setup table does not see (release run r2).
+  set scan_in_ports [get_ports {scan_in[*]}]
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {$scan_out_budget + $flat_view_margin}] $scan_in_ports
 }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
