@@ -636,6 +636,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - slice 0, top 0 before the ECO
      - 16,363 slice cells
      - `top_closure.rst`
+   * - r2 (first pass)
+     - c7d2d2b (slice through detailed route), c60bd47 (the rest)
+     - both
+     - ``make -j2 signoff`` from an empty build: SIGNOFF PASS cfa_slice; top to GDS, SIGNOFF FAIL cfa (clocks: port skew 47.4 ps; electrical: 2 pins over); check-flat and check-clock fail
+     - slice +8.6; top +14.1 (-21.4 at global route)
+     - 0.0
+     - slice +4.5; top +3.8 (FF)
+     - 0
+     - slice 0, top 0 (21 iterations), 0 after the ECO
+     - 16,363 slice cells, 51,507 top cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14k).

@@ -553,3 +553,60 @@ database. A new session on the ECO's database, with the same sequence of constra
 ``find_timing_paths -slack_max 0`` finds no path at all and the worst path that it reports has +2,511.1 ps
 (``pt_tvalid`` to the ingress clock gate). The figure therefore comes from the timer's worst-slack bookkeeping after the modes are read over each other, not from a path
 of the design, and the ECO stage's repair does not use it (it repairs in func only).
+
+Release run r2
+--------------
+
+r2 started from an empty ``build/`` in a clean clone. The slice's stages through detailed route ran first, as
+``make build/cfa_slice/5_2_route.odb THREADS=8`` at c7d2d2b (06:41 to 07:54), while the ECO stage's DRT-1231
+handling and the views' input limits were tried on r1's databases. The rest ran as ``make -j2 signoff THREADS=8``
+at c60bd47 (07:54 to 10:30), which found the slice's stages through detailed route up to date by content (the
+commits between change none of their inputs).
+
+.. list-table:: Run r2, first pass (c60bd47)
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Result
+   * - ``cfa_slice``
+     - synthesis 06:42, clock balance 06:53, global route 06:57, detailed route to 07:54 (1 violation), ECO and
+       finish to 08:10, views to 08:12, sign-off 08:12 to 08:16
+     - the same as s18h and r1 (16,363 cells, setup +8.6 ps, hold +4.5 ps, 23.0 mW); the views' input limits
+       at 307 ps (SS), 303 ps (TT) and 299 ps (FF) at the tightest pin; ``SIGNOFF PASS cfa_slice: 28 passed``
+   * - ``cfa``
+     - synthesis 08:14, placement 08:19 (47,499 cells), clock balance 08:30, global route 08:42 (-21.4 ps,
+       51,494 cells), detailed route 34,757, 10,597, 9,283, 1,143, 329, 147, 56, ... then 0 violations after 21
+       iterations at 09:37, ECO to 10:03, finish 10:04
+     - ECO: setup -26.1 to +14.1 ps, 45 cells new or resized, 106 nets routed again, 0 violations, no DRT-1231;
+       51,507 cells; ``SIGNOFF FAIL cfa (not signed off): 27 passed; failed: clocks, electrical``
+
+With the views' input limits, the top's global-route repair found 92 slew violations (r1: 250) and the ECO stage's
+split 5 nets (t14k: 45); no slice input is over its limit in sign-off or in flat timing. What failed:
+
+::
+
+   clocks      port_skew/func/SS/clk: 0.047389 ns (at most 0.04685), ob_tuser[7]$_SDFFE_PN0P_/CLK at 0.3802, mean 0.4276; 3 of 663 port registers over
+   electrical  slew/func/SS: 2 pins over; worst u_station3.label[2]$_DFF_P_/D 0.3304 ns (at most 0.32), _56937_/Y 0.3244 ns (at most 0.32)
+   check-flat  flat: FAIL 2 pins over the slew limit, first u_station3.label[2]$_DFF_P_/D 330.37 ps
+               flat: FAIL scan in to slice u_slice3: setup slack -23.1 ps
+   check-clock clock: FAIL global skew 100.0 ps is over 100 ps      (SS; TT 80.5 ps, FF 77.2 ps)
+
+check-targets, check-four-state and check-scan passed. The record check passed (setup +14.1 ps against +4.3 ps
+recorded, power 115.75 mW against 115.70 mW).
+
+Causes, from the reports and probes of r2's databases:
+
+- Slew: ``_56937_``, an ``INVx1``, drives ``u_station3.label[2]`` 81 um away. Its net has 22.6 fF in the ECO
+  stage's extraction and 25.0 fF in the final one, after fill; the ECO stage's split looked only at nets within
+  10 ps of the limit.
+- Scan-in: ``scan_in[25]`` reaches ``u_slice3`` through a ``BUFx3`` with 150 ps of slew at the slice pin, and the
+  five hold buffers behind the pin take 209 ps in flat timing. The slice view's setup table for the pin is scalar,
+  so the top on the views does not see the slow edge.
+- Clock: three egress registers sit on a leaf that came early in this tree; the same register
+  (``ob_tuser[7]``, 406.5 ps flat at SS) is the earliest of all, against the latest at 506.5 ps.
+
+Fixes in the ECO stage (31c7af0): on the top, registers more than 35 ps before the registers' mean get a pad buffer
+(the partial trial on r2's route padded 3), the scan inputs' functional budget is tightened by the flat-to-view
+margin as the scan outputs' already was, and the split looks 15 ps further. All three apply to the top only, so the
+slice's ECO repeats its result.
