@@ -8,23 +8,23 @@ on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns
 
 ![Routed top](runs/cfa_route.png)
 
-The picture is the routed top (run t14k): the four slices in the die's corners (dark red, drawn as blocks), the band
-of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
+The picture is the routed top (run r2, first pass): the four slices in the die's corners (dark red, drawn as blocks),
+the band of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
 egress beside the east edge.
 
-**Both levels have passed their whole sign-off runs, but not in one `make signoff` from an empty `build/`, and the
-flat check fails, so the design is not signed off.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is derived
+**The design is not signed off: no `make signoff` from an empty `build/` has yet given SIGNOFF PASS at both levels
+with every own check passing.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is derived
 in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um.
 
-The slice's run s18h (s18's detailed route through the ECO stage, `runs/slice_closure.rst`) ends
-`SIGNOFF PASS cfa_slice: 27 passed`, again once the memories count at their estimated power (s18h-v, 23.0 mW).
-The top's run t14k (t14's detailed route through the ECO stage of commit cfeeb33, `runs/top_closure.rst`) ends
-`SIGNOFF PASS cfa: 28 passed` on that slice, as t14i and t14j did with earlier ECO stages. check-clock passes
-(t14k: 82.1 ps of skew and 502.4 ps of insertion at SS). check-flat fails on t14k: every bus segment meets setup
-and hold, but 11 pins behind the slices' `cfg_bound` inputs are over the slew limit in flat timing, which the
-top's sign-off cannot see through the slices' timing views. Both levels were built stage by stage in working
-copies. The rehearsal of the release run, `make signoff` from an empty `build/` (r1), stopped in the top's ECO
-stage. Each figure below names its run, and `runs/README.rst` names each run's commit.
+The release run r2 (`runs/top_closure.rst`) built both levels from an empty `build/`. Its slice ends
+`SIGNOFF PASS cfa_slice: 28 passed`, with s18h's figures. Its top reached GDS with 0 router violations and
+ended `SIGNOFF FAIL cfa: 27 passed; failed: clocks, electrical` on its first pass (c60bd47): three egress registers
+47.4 ps from the registers' mean against 46.85 ps, and two pins 4 and 10 ps over the slew limit after fill. check-flat
+failed on the same two pins and on the scan-in segment of `u_slice3` (-23.1 ps), and check-clock on 100.0 ps of
+skew at SS. The ECO stage now pads early registers, tightens the scan inputs and looks further for slow nets
+(31c7af0); r2's second pass reruns the top's ECO stage and sign-off on the same detailed route (status below).
+Earlier, the slice's run s18h and the top's run t14k passed their whole sign-off runs when built stage by stage.
+Each figure below names its run, and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,22 +35,22 @@ stage. Each figure below names its run, and `runs/README.rst` names each run's c
 | Slice setup slack at SS | not negative | +8.6 ps extracted after the ECO stage (s18: -15.1 ps, word 0's addend path) | s18h |
 | Slice hold slack at SS and FF | not negative | +22.4 ps SS, +4.5 ps FF (func), +18.6 ps SS, +7.1 ps FF (shift), extracted | s18h |
 | Slice routing | no violation | 0 router violations (s18 and s18e: 1, at word 2's macro pin edge; s16: 47) | s18h |
-| Top setup slack at SS | not negative | +4.3 ps extracted after the ECO stage (t14i: +19.3 ps; t8: -41.4 ps, reset register to the root table's gate enables) | t14k |
-| Top hold slack at SS and FF | not negative | +8.6 ps SS, +3.4 ps FF (func), +25.8 ps SS, +4.4 ps FF (shift), extracted; sign-off's least +2.4 ps (t8: -29.1 ps at the egress) | t14k |
-| Top routing | no violation | 0 router violations after 12 iterations, and again after the ECO stage (t8: 4 after 25) | t14, t14k |
-| Inter-level bus segments, flat extracted timing | not negative | setup at least +192.2 ps on every station, reset and configuration segment, +28.7 ps on the scan-out and +6.5 ps on the scan-in segment of `u_slice1` (t14g: -4.7 ps scan-out); hold at least +7.3 ps (drain data of `u_slice0` at FF) | t14k with s18h |
+| Top setup slack at SS | not negative | +14.1 ps at sign-off (r2 first pass; t14k: +4.3 ps; t8: -41.4 ps, reset register to the root table's gate enables) | r2, t14k |
+| Top hold slack at SS and FF | not negative | +20.5 ps SS, +3.8 ps FF at sign-off (t14k: +2.4 ps; t8: -29.1 ps at the egress) | r2 |
+| Top routing | no violation | 0 router violations after 21 iterations, and again after the ECO stage (t8: 4 after 25) | r2 |
+| Inter-level bus segments, flat extracted timing | not negative | missed: scan-in segment of `u_slice3` -23.1 ps at SS in func (first pass); every other segment meets setup (least +22.5 ps, scan-in of `u_slice1`) and hold (least +7.3 ps, drain data of `u_slice1` at FF) | r2 with its slice |
 | Slice starting utilization | 52% | 51.9% on the frozen outline | s16 |
 | Channel between slices of a row | at most 12 um | 8.4 um | t8, t9 |
 | Die outline | 2:1, long side east-west, fixed at RTL freeze: slice at most 10,412 um², die at most 60,094 um² | slice 169.128 x 61.56 um (10,411.5 um²), die 346.68 x 173.34 um (60,093.5 um²) | s16, t9 |
 | Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
 | Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
-| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,505 as routed | t14k |
-| Clock insertion delay | under 595 ps | 502.4 ps at SS, flat extracted (t14i: 504.0 ps; t8 with s15: 596.0 ps) | t14k with s18h |
-| Clock skew across both levels | at most 100 ps | 82.1 ps at SS, flat extracted (t14i: 81.8 at SS, 71.4 at TT, 72.7 at FF; t8 with s15: 180.8 ps) | t14k with s18h |
-| Static IR drop | 1% slice, 2% top | slice passes at 23.0 mW; top 1.81% VDD and 1.77% VSS at the slices' nodes, 115.7 mW in all (t14g: 6.33% with the kit's placeholder memory power) | s18h-v, t14h, t14k |
-| Slew at every pin, both modes | at most 0.32 ns | top sign-off 0.3154 ns (t14g: 0.3202; t14: 70 pins over); flat timing of both levels: 11 pins over at SS, up to 0.3747 ns behind the slices' `cfg_bound` inputs | t14k with s18h |
-| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | s18h, t14k |
+| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,507 as routed | r2 |
+| Clock insertion delay | under 595 ps | 506.5 ps at SS, flat extracted (t14k: 502.4 ps; t8 with s15: 596.0 ps) | r2 |
+| Clock skew across both levels | at most 100 ps | missed: 100.0 ps at SS on the first pass (80.5 at TT, 77.2 at FF), earliest `ob_tuser[7]`; t14k: 82.1 ps at SS | r2, t14k |
+| Static IR drop | 1% slice, 2% top | slice 0.98% at 23.0 mW; top 1.81% at the slices' nodes, 115.75 mW in all | r2 |
+| Slew at every pin, both modes | at most 0.32 ns | missed: 2 top pins over at sign-off and in flat timing, worst 0.3304 ns at `u_station3.label[2]` after fill (first pass); no slice input over (t14k flat: 11, up to 0.3747 ns) | r2 |
+| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | r2 |
 
 ## RTL freeze
 
@@ -119,23 +119,21 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- No `make signoff` has run to its end from an empty `build/` on the current flow, so the design is not signed off.
-  s18h and t14k were built stage by stage in working copies with the committed scripts of the commits that
-  `runs/README.rst` names. The rehearsal r1 (`make signoff` from an empty `build/`) rebuilt the slice exactly as
-  s18h and routed the top to 0 violations, then stopped in the top's ECO stage on DRT-1231 (a flip-flop's scan
-  enable pin with no access point beside the new cells). A second route in the same session, after destroying
-  that cell's wires, left 1,463 violations, so the stop stays open.
-- check-flat fails on t14k (`signoff/pending`): 11 pins over the 0.32 ns slew limit at SS, all hold buffers in the
-  slices' pin strips behind `cfg_bound` inputs, worst 0.3747 ns. The bin bounds have no station, and one register
-  for each bit drives all four slices. The slices' timing views drive and load their pins without the wire inside
-  the slice, so the top's sign-off cannot see these pins. The ECO stage now buffers long nets at the slices' output
-  pins (t14k: the scan-out segment went from -0.5 to +28.7 ps), but not at their 411 far `cfg_bound` inputs.
+- Release run r2 (`make -j2 signoff` from an empty `build/`): the slice passes; the top's first pass failed on port
+  skew (47.4 ps against 46.85 ps) and two slew pins (0.3304 ns), and the own checks check-flat (the same pins, and
+  the scan-in segment of `u_slice3` at -23.1 ps) and check-clock (100.0 ps at SS). The second pass, with the ECO
+  stage of 31c7af0, had not ended at the time of this commit (`runs/top_closure.rst`). Its ECO stage stopped once on
+  DRT-1231 (a pin without access point on an untouched net) and went on in a new session, as the stage now does.
+- The slice views now give every input pin a slew limit, so the 11 flat slew misses behind `cfg_bound` of t14k are
+  gone in r2 (no slice input over its limit at sign-off or in flat timing). The bin bounds still have no station.
 - The top's static IR drop passes at 1.81%, and about two thirds of it is the analysis's single entry point for each
   slice's current on its M5 straps (`doc/integration.rst`, section Power).
 - The slice's clock pins span 70 ps (s18), over the 55 ps that the clock budget gives the slice (`doc/spec.rst`,
   section Clock tree). The skew across both levels still meets 100 ps on the routed levels (t14 with s18h: 82.1 ps).
-- The ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off times
-  the shift mode clean; that figure of the stage is not understood yet.
+- The ECO stage's own report reads about -2,364 ps (slice) and -2,744 ps (r1's top) of setup in shift mode, while
+  sign-off times the shift mode clean. On r1's ECO database the same sequence of modes gives that figure from the
+  timer's worst-slack query, while path enumeration finds no violating path (worst +2,511.1 ps); the stage does not
+  use it (`runs/top_closure.rst`).
 - Point latency is confirmed by the proof `formal/cfa_latency`, not by the bench: sign-off's design check rejects a
   bench that reaches inside the design, and the top's own assertions see the station, not the slice's input
   register.
