@@ -8,11 +8,11 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
-Both levels pass their whole sign-off runs, but the design is not signed off: the flat check of both levels
-fails on 11 pins over the slew limit, and one ``make signoff`` from an empty build has not run to its end. Slice
-run s18h passes (``SIGNOFF PASS cfa_slice``, 27 checks passed), also with the memories at their estimated power
-(s18h-v). Top run t14k, which takes t14's detailed route through the ECO stage on s18h's slice, is routed on the
-frozen outline with no router violation and passes (``SIGNOFF PASS cfa``, 28 checks passed). Every figure below
+The design is not signed off. In the release run r2, built from an empty build, the slice passes
+(``SIGNOFF PASS cfa_slice``, 28 checks passed, with s18h's figures) and the top's first pass fails on the skew of
+three egress registers and on two pins over the slew limit, which the flat checks also report. Slice run s18h and top
+run t14k, built stage by stage, pass their whole sign-off runs (``SIGNOFF PASS cfa``, 28 checks passed, on t14's
+detailed route with s18h's slice). The figures below are those of s18h and t14k unless a row names r2. Every figure
 names the run that produced it. A figure that rests on the slice's abstract or timing model, or on the
 typical-only Liberty of the SRAM macros, is marked as an estimate.
 
@@ -835,30 +835,28 @@ Each item stands with its figure in ``signoff/pending`` or the README. Neither l
    * - Item
      - Figure
      - Run
-   * - clean rebuild
-     - no ``make signoff`` has run to its end from an empty ``build/`` on the current flow, so the design is not
-       signed off. The levels were built stage by stage with the committed scripts, and the top's detailed route ran
-       on s18e's slice views. The rehearsal r1 rebuilt the slice as s18h and routed the top to 0 violations, then
-       stopped in the top's ECO stage on a pin with no access point (DRT-1231).
-     - t14, s18h, t14k, r1
-   * - flat slew behind ``cfg_bound``
-     - 11 pins over the 0.32 ns slew limit at SS in flat timing of both levels, all hold buffers in the slices' pin
-       strips behind ``cfg_bound`` inputs (worst ``u_slice1/hold2729/A``, 0.3747 ns). The bin bounds have no station,
-       and the top on the slices' timing views sees only their pins' capacitance. Every bus segment meets setup and
-       hold (scan-out of ``u_slice1`` +28.7 ps, scan-in +6.5 ps).
-     - t14k with s18h
+   * - release run
+     - r2 (``make -j2 signoff`` from an empty ``build/``): the slice passes; the top's first pass fails on port skew
+       (47.4 ps against 46.85 ps at ``ob_tuser[7]``) and two pins over the slew limit after fill (0.3304 ns at
+       ``u_station3.label[2]``). The second pass reruns the top's ECO stage with the fixes of 31c7af0.
+     - r2
+   * - flat timing and clock
+     - the scan-in segment of ``u_slice3`` misses setup by 23.1 ps at SS in func, and the skew across both levels is
+       100.0 ps at SS (limit 100). No slice input is over its slew limit (t14k: 11 pins behind ``cfg_bound``).
+     - r2, first pass
    * - top static IR drop
      - 1.81% on VDD and 1.77% on VSS against 2%. About two thirds of it is the analysis's single entry point for each
        slice's current on its M5 straps (section Power).
      - t14h, t14k
    * - slice clock window
      - the slice's clock pins span 70 ps against the 55 ps of its share of the clock budget. The skew across both
-       levels still meets 100 ps (82.1 ps at SS).
-     - s18, t14k with s18h
+       levels met 100 ps in t14k (82.1 ps at SS) and reached it in r2's first pass (100.0 ps).
+     - s18, t14k with s18h, r2
    * - ECO stage's shift figure
      - the ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off
-       times the shift mode clean. That figure is not understood yet.
-     - s18e
+       times the shift mode clean. On r1's top the same figure comes from the timer's worst-slack query after the
+       modes are read over each other, and path enumeration finds no violating path.
+     - s18e, r1
    * - point latency
      - confirmed by a proof, not by the testbench, because the top's own assertions see the station and not the
        slice's input register
