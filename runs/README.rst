@@ -647,6 +647,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - slice 0, top 0 (21 iterations), 0 after the ECO
      - 16,363 slice cells, 51,507 top cells
      - `top_closure.rst`
+   * - r2 (second pass)
+     - 31c7af0, on the first pass's detailed route
+     - both
+     - ``make -j2 signoff`` again: slice ECO repeated, SIGNOFF PASS cfa_slice; top ECO with clock pads, wider split and tightened scan inputs, DRT-1231 once and a second session; electrical fails (2 pins, 0.3227 ns), clocks and slack pass; sign-off unfinished at this record
+     - top +14.2
+     - 0.0
+     - slack passes
+     - 0
+     - 0 after the ECO
+     - 51,529 top cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14k).

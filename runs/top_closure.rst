@@ -610,3 +610,49 @@ Fixes in the ECO stage (31c7af0): on the top, registers more than 35 ps before t
 (the partial trial on r2's route padded 3), the scan inputs' functional budget is tightened by the flat-to-view
 margin as the scan outputs' already was, and the split looks 15 ps further. All three apply to the top only, so the
 slice's ECO repeats its result.
+
+r2's second pass (31c7af0) reran ``make -j2 signoff`` in the same build at 10:40. The slice's ECO stage ran again
+(its stamp names the stage script) with the same result, and the slice passed again (``SIGNOFF PASS cfa_slice: 28
+passed``). The top's ECO stage padded 3 registers, split 22 nets and sized up 6 drivers, and its detailed route
+stopped once on DRT-1231:
+
+::
+
+   [ERROR DRT-1231] Pin u_reduce.pair_data\[181\]$_DFF_P_/D does not have access point
+   eco: pin u_reduce.pair_data\[181\]$_DFF_P_/D has no access point, its net u_reduce.g_pair\[1\].u_add.sum\[53\] is routed again in full in session 2
+   eco: session 2, 1 nets to route again in full
+   [INFO DRT-0199]   Number of violations = 1310.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 violations left by the router
+
+Finish gave 51,529 cells and +14.2 ps. The sign-off and the own checks had not all ended when this record was
+written; what had:
+
+.. list-table:: r2, first and second pass of the top
+   :header-rows: 1
+
+   * - Item
+     - First pass (c60bd47)
+     - Second pass (31c7af0)
+   * - port skew at SS (sign-off, at most 46.85 ps)
+     - 47.4 ps, 3 registers over
+     - clocks passes (10 of 10)
+   * - pins over the slew limit (sign-off and flat, SS)
+     - 2, worst 0.3304 ns
+     - 2, worst 0.3227 ns (``slew_split_2212061/A``)
+   * - scan-in segment of ``u_slice3``, flat, SS func
+     - -23.1 ps
+     - +10.2 ps
+   * - least flat setup of the whole design, SS func
+     - -23.1 ps
+     - +8.6 ps (inside a slice)
+   * - setup and hold at sign-off
+     - +14.1 ps, +3.8 ps (FF)
+     - slack passes (36 of 36)
+
+The two pins left lie on one net: ``u_station1.label[5]``'s flip-flop (an ``SDFHx1`` at x = 199.5 um) drives an
+``INVx1`` 51 um to its west and the split's buffer ``slew_split_2212061`` 78 um to its west. The split puts its buffer
+at the centre of the farther loads, which here is the far end of the net, so the flip-flop still drives the whole
+wire. A split that puts the buffer between the driver and the loads, or a copy of the station's register for the
+far load, is the next fix; neither was run.
