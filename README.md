@@ -22,7 +22,10 @@ ended `SIGNOFF FAIL cfa: 27 passed; failed: clocks, electrical` on its first pas
 47.4 ps from the registers' mean against 46.85 ps, and two pins 4 and 10 ps over the slew limit after fill. check-flat
 failed on the same two pins and on the scan-in segment of `u_slice3` (-23.1 ps), and check-clock on 100.0 ps of
 skew at SS. The ECO stage now pads early registers, tightens the scan inputs and looks further for slow nets
-(31c7af0); r2's second pass reruns the top's ECO stage and sign-off on the same detailed route (status below).
+(31c7af0). r2's second pass reran the top's ECO stage on the same detailed route: port skew and setup now pass
+(clocks 10 of 10) and the scan-in segment of `u_slice3` meets setup in flat timing (+10.2 ps), but two pins of one
+station net stay over the slew limit (0.3227 ns), so electrical and check-flat still fail. Its sign-off had not
+ended when this was written.
 Earlier, the slice's run s18h and the top's run t14k passed their whole sign-off runs when built stage by stage.
 Each figure below names its run, and `runs/README.rst` names each run's commit.
 
@@ -119,11 +122,12 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- Release run r2 (`make -j2 signoff` from an empty `build/`): the slice passes; the top's first pass failed on port
-  skew (47.4 ps against 46.85 ps) and two slew pins (0.3304 ns), and the own checks check-flat (the same pins, and
-  the scan-in segment of `u_slice3` at -23.1 ps) and check-clock (100.0 ps at SS). The second pass, with the ECO
-  stage of 31c7af0, had not ended at the time of this commit (`runs/top_closure.rst`). Its ECO stage stopped once on
-  DRT-1231 (a pin without access point on an untouched net) and went on in a new session, as the stage now does.
+- Release run r2 (`make -j2 signoff` from an empty `build/`): the slice passes. The top's second pass (31c7af0)
+  fails electrical on two pins of one net, `u_station1.label[5]`'s flip-flop driving an `INVx1` 51 um and the ECO
+  split's buffer 78 um away (0.3227 and 0.3209 ns); the split put its buffer at the net's far end. check-flat fails
+  on the same pins. The first pass also missed port skew (47.4 ps), flat skew (100.0 ps) and the scan-in segment of
+  `u_slice3` (-23.1 ps), which the second pass's ECO stage fixed (`runs/top_closure.rst`). The ECO stage stopped on
+  DRT-1231 once in the second pass and went on in a new session, as it now does.
 - The slice views now give every input pin a slew limit, so the 11 flat slew misses behind `cfg_bound` of t14k are
   gone in r2 (no slice input over its limit at sign-off or in flat timing). The bin bounds still have no station.
 - The top's static IR drop passes at 1.81%, and about two thirds of it is the analysis's single entry point for each
