@@ -38,21 +38,21 @@ Each figure below names its run, and `runs/README.rst` names each run's commit.
 | Slice setup slack at SS | not negative | +8.6 ps extracted after the ECO stage (s18: -15.1 ps, word 0's addend path) | s18h |
 | Slice hold slack at SS and FF | not negative | +22.4 ps SS, +4.5 ps FF (func), +18.6 ps SS, +7.1 ps FF (shift), extracted | s18h |
 | Slice routing | no violation | 0 router violations (s18 and s18e: 1, at word 2's macro pin edge; s16: 47) | s18h |
-| Top setup slack at SS | not negative | +14.1 ps at sign-off (r2 first pass; t14k: +4.3 ps; t8: -41.4 ps, reset register to the root table's gate enables) | r2, t14k |
-| Top hold slack at SS and FF | not negative | +20.5 ps SS, +3.8 ps FF at sign-off (t14k: +2.4 ps; t8: -29.1 ps at the egress) | r2 |
+| Top setup slack at SS | not negative | +14.2 ps after finish, slack check passes at sign-off (r2 first pass: +14.1 ps; t8: -41.4 ps, reset register to the root table's gate enables) | r2 |
+| Top hold slack at SS and FF | not negative | slack check passes at sign-off; first pass +20.5 ps SS, +3.8 ps FF (t8: -29.1 ps at the egress) | r2 |
 | Top routing | no violation | 0 router violations after 21 iterations, and again after the ECO stage (t8: 4 after 25) | r2 |
-| Inter-level bus segments, flat extracted timing | not negative | missed: scan-in segment of `u_slice3` -23.1 ps at SS in func (first pass); every other segment meets setup (least +22.5 ps, scan-in of `u_slice1`) and hold (least +7.3 ps, drain data of `u_slice1` at FF) | r2 with its slice |
+| Inter-level bus segments, flat extracted timing | not negative | every segment meets setup (least +10.2 ps, scan-in of `u_slice3`; first pass -23.1 ps) and hold (least +7.2 ps, drain data of `u_slice1` at FF) | r2 second pass |
 | Slice starting utilization | 52% | 51.9% on the frozen outline | s16 |
 | Channel between slices of a row | at most 12 um | 8.4 um | t8, t9 |
 | Die outline | 2:1, long side east-west, fixed at RTL freeze: slice at most 10,412 um², die at most 60,094 um² | slice 169.128 x 61.56 um (10,411.5 um²), die 346.68 x 173.34 um (60,093.5 um²) | s16, t9 |
 | Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
 | Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
-| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,507 as routed | r2 |
-| Clock insertion delay | under 595 ps | 506.5 ps at SS, flat extracted (t14k: 502.4 ps; t8 with s15: 596.0 ps) | r2 |
-| Clock skew across both levels | at most 100 ps | missed: 100.0 ps at SS on the first pass (80.5 at TT, 77.2 at FF), earliest `ob_tuser[7]`; t14k: 82.1 ps at SS | r2, t14k |
+| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,529 as routed | r2 second pass |
+| Clock insertion delay | under 595 ps | 506.8 ps at SS, flat extracted (t8 with s15: 596.0 ps) | r2 second pass |
+| Clock skew across both levels | at most 100 ps | 82.8 ps at SS, flat extracted (first pass 100.0 ps; t8 with s15: 180.8 ps); sign-off's port skew passes | r2 second pass |
 | Static IR drop | 1% slice, 2% top | slice 0.98% at 23.0 mW; top 1.81% at the slices' nodes, 115.75 mW in all | r2 |
-| Slew at every pin, both modes | at most 0.32 ns | missed: 2 top pins over at sign-off and in flat timing, worst 0.3304 ns at `u_station3.label[2]` after fill (first pass); no slice input over (t14k flat: 11, up to 0.3747 ns) | r2 |
+| Slew at every pin, both modes | at most 0.32 ns | missed: 2 pins of one station net, 0.3227 and 0.3209 ns, at sign-off and in flat timing; no slice input over (t14k flat: 11, up to 0.3747 ns) | r2 second pass |
 | DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | r2 |
 
 ## RTL freeze
