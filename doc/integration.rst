@@ -836,21 +836,23 @@ Each item stands with its figure in ``signoff/pending`` or the README. Neither l
      - Figure
      - Run
    * - release run
-     - r2 (``make -j2 signoff`` from an empty ``build/``): the slice passes; the top's first pass fails on port skew
-       (47.4 ps against 46.85 ps at ``ob_tuser[7]``) and two pins over the slew limit after fill (0.3304 ns at
-       ``u_station3.label[2]``). The second pass reruns the top's ECO stage with the fixes of 31c7af0.
+     - r2 (``make -j2 signoff`` from an empty ``build/``): the slice passes. The top's second pass (ECO stage of
+       31c7af0) fails electrical on two pins of ``u_station1.label[5]``'s output net (0.3227 and 0.3209 ns), where
+       the flip-flop drives an ``INVx1`` 51 um and a split buffer 78 um away. Its first pass also missed port skew
+       (47.4 ps), which the second pass's clock pads fixed.
      - r2
    * - flat timing and clock
-     - the scan-in segment of ``u_slice3`` misses setup by 23.1 ps at SS in func, and the skew across both levels is
-       100.0 ps at SS (limit 100). No slice input is over its slew limit (t14k: 11 pins behind ``cfg_bound``).
-     - r2, first pass
+     - every bus segment meets setup and hold (least +10.2 ps, the scan-in segment of ``u_slice3``; first pass
+       -23.1 ps), and the skew across both levels is 82.8 ps at SS (first pass 100.0 ps). check-flat fails on the
+       two slew pins above. No slice input is over its slew limit (t14k: 11 pins behind ``cfg_bound``).
+     - r2, second pass
    * - top static IR drop
      - 1.81% on VDD and 1.77% on VSS against 2%. About two thirds of it is the analysis's single entry point for each
        slice's current on its M5 straps (section Power).
      - t14h, t14k
    * - slice clock window
      - the slice's clock pins span 70 ps against the 55 ps of its share of the clock budget. The skew across both
-       levels met 100 ps in t14k (82.1 ps at SS) and reached it in r2's first pass (100.0 ps).
+       levels meets 100 ps (r2 second pass: 82.8 ps at SS; first pass 100.0 ps).
      - s18, t14k with s18h, r2
    * - ECO stage's shift figure
      - the ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off
