@@ -9,8 +9,9 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
 The design is not signed off. In the release run r2, built from an empty build, the slice passes
-(``SIGNOFF PASS cfa_slice``, 28 checks passed, with s18h's figures) and the top's first pass fails on the skew of
-three egress registers and on two pins over the slew limit, which the flat checks also report. Slice run s18h and top
+(``SIGNOFF PASS cfa_slice``, 28 checks passed, with s18h's figures). The top's first pass failed on the skew of
+three egress registers and on two pins over the slew limit, and its second pass, with the ECO stage's fixes, still
+fails on two pins of one station net over the slew limit, which check-flat also reports. Slice run s18h and top
 run t14k, built stage by stage, pass their whole sign-off runs (``SIGNOFF PASS cfa``, 28 checks passed, on t14's
 detailed route with s18h's slice). The figures below are those of s18h and t14k unless a row names r2. Every figure
 names the run that produced it. A figure that rests on the slice's abstract or timing model, or on the
