@@ -656,3 +656,7 @@ The two pins left lie on one net: ``u_station1.label[5]``'s flip-flop (an ``SDFH
 at the centre of the farther loads, which here is the far end of the net, so the flip-flop still drives the whole
 wire. A split that puts the buffer between the driver and the loads, or a copy of the station's register for the
 far load, is the next fix; neither was run.
+
+check-clock on the second pass: 82.8 ps of skew and 506.8 ps of insertion at SS (first pass 100.0 ps).
+``make handoff`` ran on the second pass's final databases (11:51 to 11:57) and passed; its manifest names 31c7af0
+with a clean tree. Short excerpts of both passes' sign-off logs are in ``excerpts/r2_signoff.txt``.
