@@ -650,7 +650,7 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
    * - r2 (second pass)
      - 31c7af0, on the first pass's detailed route
      - both
-     - ``make -j2 signoff`` again: slice ECO repeated, SIGNOFF PASS cfa_slice; top ECO with clock pads, wider split and tightened scan inputs, DRT-1231 once and a second session; electrical fails (2 pins, 0.3227 ns), clocks and slack pass; sign-off unfinished at this record
+     - ``make -j2 signoff`` again: slice ECO repeated, SIGNOFF PASS cfa_slice; top ECO with clock pads, wider split and tightened scan inputs, DRT-1231 once and a second session; SIGNOFF FAIL cfa (28 passed; electrical: 2 pins, 0.3227 ns); check-flat fails, check-clock passes
      - top +14.2
      - 0.0
      - slack passes

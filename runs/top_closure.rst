@@ -626,8 +626,9 @@ stopped once on DRT-1231:
    [INFO DRT-0199]   Number of violations = 0.
    eco: 0 violations left by the router
 
-Finish gave 51,529 cells and +14.2 ps. The sign-off and the own checks had not all ended when this record was
-written; what had:
+Finish gave 51,529 cells and +14.2 ps. The run ended at 12:15 with ``SIGNOFF PASS cfa_slice: 28 passed`` and
+``SIGNOFF FAIL cfa (not signed off): 28 passed; failed: electrical``; of the own checks only check-flat failed
+(check-clock: 82.8 ps at SS, 73.9 at TT, 76.0 at FF).
 
 .. list-table:: r2, first and second pass of the top
    :header-rows: 1

@@ -24,8 +24,8 @@ failed on the same two pins and on the scan-in segment of `u_slice3` (-23.1 ps),
 skew at SS. The ECO stage now pads early registers, tightens the scan inputs and looks further for slow nets
 (31c7af0). r2's second pass reran the top's ECO stage on the same detailed route: port skew and setup now pass
 (clocks 10 of 10) and the scan-in segment of `u_slice3` meets setup in flat timing (+10.2 ps), but two pins of one
-station net stay over the slew limit (0.3227 ns), so electrical and check-flat still fail. Its sign-off had not
-ended when this was written.
+station net stay over the slew limit (0.3227 ns): `SIGNOFF FAIL cfa: 28 passed; failed: electrical`, and
+check-flat fails on the same pins, while check-targets, check-four-state, check-scan and check-clock pass.
 Earlier, the slice's run s18h and the top's run t14k passed their whole sign-off runs when built stage by stage.
 Each figure below names its run, and `runs/README.rst` names each run's commit.
 
