@@ -135,6 +135,59 @@ set split_margin $slew_split_margin
 if {$design eq "cfa"} {
   set split_margin [expr {$slew_split_margin + 15.0}]
 }
+
+# Buffer beside its register every top net near the slew limit that a register drives, ahead of the split. The
+# scan flip-flop's QN is the weakest driver in the band, and the split buffers only the farther half of the loads:
+# u_station1's label[5] still drove an inverter 52 um away and the split's buffer 78 um away, and read 322.7 ps at
+# sign-off (release run r2, second pass), and the other eleven register nets that the split found read up to 301.9 ps.
+proc buffer_slow_registers {buffer margin} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_count 5000
+  set slew_report [utl::redirectStringEnd]
+  set drivers [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin_name slack]} continue
+    if {$slack >= $margin} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        dict set drivers [$db_net getName] [list $net $iterm]
+      }
+    }
+  }
+
+  set buffered 0
+  dict for {name entry} $drivers {
+    lassign $entry net driver
+    set loads {}
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    incr buffered
+    incr ::register_outputs
+    insert_buffer -buffer_cell $buffer -net $net -load_pins $loads \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name register_output_$::register_outputs -net_name register_output_net_$::register_outputs
+  }
+  puts "eco: $buffered register outputs within $margin of the slew limit buffered beside the register"
+}
+if {$design eq "cfa"} {
+  set register_outputs 0
+  foreach mode {shift func} {
+    read_constraints $mode
+    scan_enable_free
+    buffer_slow_registers $slew_split_buffer $split_margin
+  }
+}
 read_constraints shift
 scan_enable_free
 split_slow_nets $slew_split_buffer $split_margin
