@@ -658,6 +658,17 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 after the ECO
      - 51,529 top cells
      - `top_closure.rst`
+   * - r2t
+     - 924ebc8, ECO stage on r2's detailed route (scratch copy)
+     - cfa
+     - ECO with a buffer beside each slow register output, finish, sign-off's slack, electrical and clocks: all pass (electrical only on its stale pending row), worst slew 0.301 ns
+     - top +14.1
+     - 0.0
+     - +3.6 (FF)
+     - 0
+     - 0 after the ECO
+     - 51,528 top cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14k).

@@ -661,3 +661,57 @@ far load, is the next fix; neither was run.
 check-clock on the second pass: 82.8 ps of skew and 506.8 ps of insertion at SS (first pass 100.0 ps).
 ``make handoff`` ran on the second pass's final databases (11:51 to 11:57) and passed; its manifest names 31c7af0
 with a clean tree. Short excerpts of both passes' sign-off logs are in ``excerpts/r2_signoff.txt``.
+
+Register outputs buffered beside the register (trial r2t)
+---------------------------------------------------------
+
+Of the 22 nets that r2's second-pass split changed, 12 are driven by a top flip-flop (an ``SDFHx1``, whose only
+output is QN). Read on r2's final database at SS, the flip-flop still drove the split's buffer 57 to 78 um away on
+each of them, and they read 236 to 323 ps at the far pin. The split gives the farther half of the loads a buffer at
+their centre, so a register with two loads, both far, keeps the whole wire. Some lines of that probe (net, driver,
+loads, nearest and farthest load in um, worst slew in ps):
+
+::
+
+   _05659_  SDFHx1_ASAP7_75t_L  2  52.0  78.2  322.7
+   _05286_  SDFHx1_ASAP7_75t_L  2  10.9  69.2  301.9
+   _05270_  SDFHx1_ASAP7_75t_L  2  19.9  62.6  296.4
+   _05834_  SDFHx1_ASAP7_75t_L  2  18.9  60.8  295.7
+
+The ECO stage (924ebc8) now gives every top net within the split's margin that a register drives a ``BUFx4`` beside
+the register for all its loads, ahead of the split. The trial r2t ran the stage on r2's detailed route in a scratch
+copy (8 threads), then finish, then ``signoff run signoff/cfa.toml --only slack,electrical,clocks`` with the slice's
+r2 views:
+
+::
+
+   eco: 12 register outputs within 25.0 of the slew limit buffered beside the register
+   slew_split: 17 nets within 25.0 of the slew limit, 10 split, 6 drivers sized up
+   eco: after repair func SS setup 14.1 ps
+   eco: 54 cells new or resized, 0 removed, 20 changed in place or master, 105 nets to route again
+   [ERROR DRT-1231] Pin u_reduce.pair_data\[181\]$_DFF_P_/D does not have access point
+   eco: 0 violations left by the router
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   slew/func/SS: 0 pins over; worst u_fold.add_stored[40]$_DFF_P_/D 0.301 ns (at most 0.32)
+
+The electrical check failed only on the pending row ``cfa:electrical``, under which nothing failed any more, so the
+row was dropped (d63f392). The DRT-1231 stop is the same as in r2's second pass, and the second session routed to
+0 violations again. Finish gave 51,528 cells and +14.1 ps; sign-off's hold figure is +3.6 ps. check-flat and
+check-clock were not run on the trial.
+
+.. list-table:: Worst slew at SS, r2's route
+   :header-rows: 1
+
+   * - Run
+     - Worst pin
+     - Slew
+   * - r2, first pass
+     - ``u_station3.label[2]/D``
+     - 0.3304 ns
+   * - r2, second pass
+     - ``slew_split_2212061/A``
+     - 0.3227 ns
+   * - r2t
+     - ``u_fold.add_stored[40]/D``
+     - 0.301 ns
