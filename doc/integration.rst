@@ -8,40 +8,38 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
-The design is not signed off. In the release run r2, built from an empty build, the slice passes
-(``SIGNOFF PASS cfa_slice``, 28 checks passed, with s18h's figures). The top's first pass failed on the skew of
-three egress registers and on two pins over the slew limit, and its second pass, with the ECO stage's fixes, still
-fails on two pins of one station net over the slew limit, which check-flat also reports. Slice run s18h and top
-run t14k, built stage by stage, pass their whole sign-off runs (``SIGNOFF PASS cfa``, 28 checks passed, on t14's
-detailed route with s18h's slice). The figures below are those of s18h and t14k unless a row names r2. Every figure
-names the run that produced it. A figure that rests on the slice's abstract or timing model, or on the
-typical-only Liberty of the SRAM macros, is marked as an estimate.
+Release 1.0 is signed off. Its release run r3 built both levels from an empty build in one ``make -j2 signoff``
+and gave ``SIGNOFF PASS cfa_slice`` (28 checks passed) and ``SIGNOFF PASS cfa`` (29 checks passed), and every
+check of the project's own passed: the floorplan and scan targets, the four-state reset simulation, the scan shift
+simulation, flat timing of every bus segment and the clock across both levels. The figures below are those of r3
+unless a row names another run. Every figure names the run that produced it. A figure that rests on the slice's
+abstract or timing model, or on the typical-only Liberty of the SRAM macros, is marked as an estimate.
 
-.. list-table:: Sign-off figures of the two levels
+.. list-table:: Sign-off figures of the two levels, release run r3
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - ``cfa_slice``, run s18h (s18h-v)
-     - ``cfa``, run t14k on s18h
+     - ``cfa_slice``
+     - ``cfa``
    * - Verdict
-     - pass, 27 checks passed
      - pass, 28 checks passed
+     - pass, 29 checks passed
    * - Setup slack at SS, extracted (ps)
      - +8.6
-     - +4.3
+     - +14.1
    * - Hold slack, func, SS and FF (ps)
-     - +22.4 and +4.5
-     - +8.6 and +3.4 (sign-off reads +2.4)
+     - +21.4 and +4.5
+     - +20.1 and +3.6
    * - Hold slack, shift, SS and FF (ps)
-     - +18.6 and +7.1
-     - +25.8 and +4.4
+     - +21.4 and +4.5
+     - +20.1 and +3.6
    * - Cells as routed
      - 16,363
-     - 51,505
+     - 51,528
    * - Power at TT (mW), estimate
      - 23.0
-     - 115.7, each slice counted at 23.0
+     - 115.8, each slice counted at 23.0
    * - Router violations
      - 0
      - 0
@@ -49,11 +47,11 @@ typical-only Liberty of the SRAM macros, is marked as an estimate.
      - pass
      - pass
    * - Static IR drop
-     - within the slice's 1%
+     - 0.98% VDD and 0.94% VSS, within the slice's 1%
      - 1.81% VDD and 1.77% VSS, within 2%
    * - Slew, capacitance and fanout
      - pass
-     - pass (worst slew 0.3154 ns); flat timing of both levels: 11 pins over, up to 0.3747 ns
+     - pass (worst slew 0.301 ns at SS); flat timing of both levels: no pin over
 
 Hand-off views
 ==============
@@ -96,9 +94,10 @@ was made from. The target fails when one of its inputs is missing and never star
      - ``cfa/edge_pins.csv``
      - the top's final database (see Pin order below)
 
-The hand-off was made from the final files of top run t14i and slice run s18h, the runs that the MANIFEST names,
-in a clean checkout of commit ece827a (``handoff: PASS``). The three SPEF files of a level are the same file,
-because one set of RC rules serves every corner.
+The hand-off of release 1.0 was made by ``make handoff`` right after the release run r3, from its final files in
+its clean checkout of commit d63f392 (``handoff: PASS``). Its MANIFEST names that commit and a clean tree, and no
+run, since ``HANDOFF_RUN`` was not set. The three SPEF files of a level are the same file, because one set of RC
+rules serves every corner.
 
 Clock
 =====
@@ -110,7 +109,7 @@ and the top's registers and macros from there. The bus plan, section Clock, desc
 The figures below come from the flat clock check (``make check-clock``), which times every clock pin of both levels,
 the macros included, on the extracted parasitics of both levels. Insertion is counted from the ``clk`` pin.
 
-.. list-table:: Clock arrival seen from the ``clk`` pin, run t14f with s18h, flat extracted
+.. list-table:: Clock arrival seen from the ``clk`` pin, release run r3, flat extracted
    :header-rows: 1
 
    * - Corner
@@ -120,40 +119,39 @@ the macros included, on the extracted parasitics of both levels. Insertion is co
      - Global skew (ps)
      - Largest clock pin slew (ps)
    * - SS
-     - 421.0
-     - 459.9
-     - 503.1
-     - 82.1
+     - 424.0
+     - 461.1
+     - 506.8
+     - 82.8
      - 68.3
    * - TT
-     - 332.3
-     - 365.4
-     - 404.1
-     - 71.8
+     - 330.0
+     - 366.6
+     - 404.0
+     - 74.0
      - 58.4
    * - FF
-     - 279.6
-     - 312.1
-     - 352.6
-     - 73.0
+     - 276.3
+     - 313.2
+     - 352.4
+     - 76.1
      - 55.0
 
 The limits are an insertion delay under 595 ps and a skew of at most 100 ps across both levels, and check-clock
-passes at every corner. At SS the chip sees 503.1 ps of insertion and 82.1 ps of skew from the ``clk`` pin. The
-earliest clock pin at SS and TT is a record macro of ``u_slice0``, which is clocked ahead of the slice's flip-flops on
-purpose, and at FF a bin-bounds register of the top. The latest is a fold register of the top at SS and a
-``u_slice1`` register at TT and FF. The largest clock pin slews lie at the slices' accumulator clock gates, and the
-top's largest is 44.9 ps at SS. The macros' clock pin loads come from their typical-only Liberty, so the earliest
-arrival and the skew are estimates.
+passes at every corner. At SS the chip sees 506.8 ps of insertion and 82.8 ps of skew from the ``clk`` pin. The
+earliest clock pin at every corner is the top's reset register ``rst_n_q``. The latest is a fold register of the top
+at SS and a ``u_slice2`` register at TT and FF. The largest clock pin slews lie at the slices' accumulator clock
+gates, and the top's largest is 43.4 ps at SS. The macros' clock pin loads come from their typical-only Liberty, so
+the arrivals at the macros are estimates.
 
-The top's tree reaches the four slices' clock pins within 7.5 ps of each other at SS (286.0 to 293.5 ps), 7.2 ps at TT
-and 6.8 ps at FF. The mean arrival at each slice's registers lies 1.4 to 8.5 ps after the mean at the top's
+The top's tree reaches the four slices' clock pins within 1.5 ps of each other at SS (290.5 to 292.0 ps), 1.6 ps at
+TT and 1.7 ps at FF. The mean arrival at each slice's registers lies 3.7 to 6.5 ps after the mean at the top's
 registers at SS.
 
 Every port budget counts from the mean clock arrival at the top's registers, not from the ``clk`` pin. In the flat
-clock check of t14f with s18h the mean arrival at the top's 7,104 flip-flops is 456.7 ps at SS, 357.7 ps at TT and
-301.0 ps at FF. When you time the interface with the clock at the pin, add the arrival of the release that you
-integrate to the block's side of each budget. The hand-off SDC gives the register clock pin that it counts from.
+clock check of r3 the mean arrival at the top's 7,104 flip-flops is 458.6 ps at SS, 359.6 ps at TT and 302.7 ps at
+FF. When you time the interface with the clock at the pin, add the arrival of the release that you integrate to the
+block's side of each budget. The hand-off SDC gives the register clock pin that it counts from.
 
 Reset
 =====
@@ -238,11 +236,11 @@ table as ``cfa/edge_pins.csv``. The floorplan has not changed since run t9, and 
 
 .. Generated section begin: flow/handoff/edge_pins.tcl
 
-The tables below are generated by ``flow/handoff/edge_pins.tcl`` from ``2_floorplan.odb`` of run t9.
+The tables below are generated by ``flow/handoff/edge_pins.tcl`` from ``6_final.odb`` of run r3.
 Positions are the pin centres in um from the die's southwest corner, and the pitch is the distance along the
 edge from the pin before.
 
-.. csv-table:: Pins on the south edge for the DMA, run t9
+.. csv-table:: Pins on the south edge for the DMA, run r3
    :header: Pin, Direction, Layer, x (um), Pitch (um)
    :widths: 30 15 10 20 20
 
@@ -505,7 +503,7 @@ edge from the pin before.
    ``pt_tdata[254]``, input, M7, 139.280, 0.448
    ``pt_tdata[255]``, input, M7, 139.792, 0.512
 
-.. csv-table:: Pins on the east edge for the NoC bridge, run t9
+.. csv-table:: Pins on the east edge for the NoC bridge, run r3
    :header: Pin, Direction, Layer, y (um), Pitch (um)
    :widths: 30 15 10 20 20
 
@@ -826,8 +824,8 @@ then hold each net into a slice to the limit of the cells behind it.
 Open items
 ==========
 
-Each item stands with its figure in ``signoff/pending`` or the README. Neither level has a sign-off row in
-``signoff/pending``, because runs s18h and t14k pass; the flat check has one.
+Neither level has a row in ``signoff/pending``, because both pass in the release run r3. The items below are
+what stays open or thin at hand-off, each with its figure.
 
 .. list-table:: Open items at hand-off
    :header-rows: 1
@@ -836,30 +834,27 @@ Each item stands with its figure in ``signoff/pending`` or the README. Neither l
    * - Item
      - Figure
      - Run
-   * - release run
-     - r2 (``make -j2 signoff`` from an empty ``build/``): the slice passes. The top's second pass (ECO stage of
-       31c7af0) fails electrical on two pins of ``u_station1.label[5]``'s output net (0.3227 and 0.3209 ns), where
-       the flip-flop drives an ``INVx1`` 51 um and a split buffer 78 um away. Its first pass also missed port skew
-       (47.4 ps), which the second pass's clock pads fixed.
-     - r2
+   * - thin margins
+     - the top's hold slack at FF is +3.6 ps and the slice's +4.5 ps, and the slice's static IR drop is 0.98% of its
+       1%. The worst slew of the top is 0.301 ns against 0.32 ns.
+     - r3
    * - flat timing and clock
-     - every bus segment meets setup and hold (least +10.2 ps, the scan-in segment of ``u_slice3``; first pass
-       -23.1 ps), and the skew across both levels is 82.8 ps at SS (first pass 100.0 ps). check-flat fails on the
-       two slew pins above. No slice input is over its slew limit (t14k: 11 pins behind ``cfg_bound``).
-     - r2, second pass
+     - every bus segment meets setup and hold (least setup +10.4 ps, the scan-in segment of ``u_slice3``; least
+       hold +7.0 ps, the drain data of ``u_slice1`` at FF), and the skew across both levels is 82.8 ps at SS.
+     - r3
    * - top static IR drop
      - 1.81% on VDD and 1.77% on VSS against 2%. About two thirds of it is the analysis's single entry point for each
        slice's current on its M5 straps (section Power).
-     - t14h, t14k
+     - t14h, r3
    * - slice clock window
-     - the slice's clock pins span 70 ps against the 55 ps of its share of the clock budget. The skew across both
-       levels meets 100 ps (r2 second pass: 82.8 ps at SS; first pass 100.0 ps).
-     - s18, t14k with s18h, r2
+     - the slice's flip-flop and macro clock pins span 70 ps against the 55 ps of its share of the clock budget. The
+       skew across both levels meets 100 ps (82.8 ps at SS).
+     - s18, r3
    * - ECO stage's shift figure
-     - the ECO stage's own timing report reads about -2,364 ps of setup in shift mode on the slice, while sign-off
-       times the shift mode clean. On r1's top the same figure comes from the timer's worst-slack query after the
-       modes are read over each other, and path enumeration finds no violating path.
-     - s18e, r1
+     - the ECO stage's own timing report reads -2,364.1 ps of setup in shift mode on the slice after its repair,
+       while sign-off times the shift mode clean. On r1's top the same figure came from the timer's worst-slack
+       query after the modes are read over each other, and path enumeration found no violating path.
+     - s18e, r1, r3
    * - point latency
      - confirmed by a proof, not by the testbench, because the top's own assertions see the station and not the
        slice's input register
@@ -878,8 +873,8 @@ Each item stands with its figure in ``signoff/pending`` or the README. Neither l
      - t8
    * - configuration bus
      - ``cfg_bound`` has no station. It is written at least one cycle before a batch's first point is on the slice
-       pins and is timed as one segment for each slice by the flat timing check.
-     - t14f with s18h
+       pins and is timed as one segment for each slice by the flat timing check (least setup +346.5 ps at SS).
+     - r3
    * - reset and scan simulations
      - the four-state reset simulation drops the assertion blocks that use ``$past``. The scan shift simulation covers
        shift only, on the placed netlists, with each slice replaced by shift registers of its chain lengths.

@@ -669,9 +669,31 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 after the ECO
      - 51,528 top cells
      - `top_closure.rst`
+   * - r3 (release run)
+     - 924ebc8, checkout moved to d63f392 before any sign-off step
+     - both
+     - one ``make -j2 signoff THREADS=8`` from an empty build (3 h 29 min), then ``make handoff``: SIGNOFF PASS cfa_slice (28 passed), SIGNOFF PASS cfa (29 passed); check-targets, check-four-state, check-scan, check-flat and check-clock pass; handoff passes
+     - slice +8.6; top +14.1
+     - 0.0
+     - slice +4.5; top +3.6 (FF)
+     - 0
+     - slice 1 after detailed route, 0 after the ECO; top 0 (21 iterations), 0 after the ECO
+     - 16,363 slice cells, 51,528 top cells
+     - `top_closure.rst`
+   * - r4
+     - d63f392
+     - both
+     - ``make -j2 signoff`` from an empty build: SIGNOFF PASS cfa_slice (28 passed, the same figures as r3); stopped in the top's global placement to leave r3 the cores
+     - slice +8.6
+     - 0.0
+     - slice +4.5
+     - 0
+     - slice 1 after detailed route, 0 after the ECO
+     - 16,363 slice cells
+     - `top_closure.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
-`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` (s18h) and the routed top `cfa_route.png` (t14k).
+`cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.
 
 `signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s18h-v) and
 ``signoff run signoff/cfa.toml --record`` (run t14k), whose record check compares later runs with it.

@@ -715,3 +715,59 @@ check-clock were not run on the trial.
    * - r2t
      - ``u_fold.add_stored[40]/D``
      - 0.301 ns
+
+Release run r3
+--------------
+
+r3 is one ``make -j2 signoff THREADS=8`` from an empty ``build/`` in a clean clone, followed by ``make handoff``.
+It started at 12:55 at 924ebc8 (the ECO stage with the register-output buffers). At 13:47, while the slice was in
+detailed route and before any sign-off step ran, its checkout was moved to d63f392, whose only change is the removal
+of the two rows of ``signoff/pending`` that the trial r2t had cleared. No build stage reads that file, so every stage
+ran on the same inputs as at 924ebc8. ``make signoff`` ended at 16:24 (3 h 29 min) with exit 0 and ``make
+handoff`` at 16:28 with ``handoff: PASS``.
+
+.. list-table:: Run r3
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Result
+   * - ``cfa_slice``
+     - synthesis 12:55, clock balance 13:06, global route 13:09, detailed route to 14:01 (1 violation, as in r2),
+       ECO and finish to 14:17, views to 14:19, sign-off to 14:24
+     - 16,363 cells, setup +8.6 ps, hold +4.5 ps (FF), 23.0 mW, IR 0.98%; ``SIGNOFF PASS cfa_slice: 28 passed``
+   * - ``cfa``
+     - synthesis 14:22, placement 14:27, clock balance 14:39, global route 14:49, detailed route 34,757, 10,597,
+       9,283, 1,143, 329, 147, 56, ... then 0 violations after 21 iterations at 15:33, ECO (two sessions) to
+       16:06, finish 16:07, sign-off and own checks to 16:24
+     - ECO: 3 registers padded, 12 register outputs buffered, 10 nets split, 6 drivers sized up, DRT-1231 once on
+       ``u_reduce.pair_data[181]/D`` and a second session to 0 violations; 51,528 cells, setup +14.1 ps, hold
+       +3.6 ps (FF), 115.8 mW, IR 1.81%; ``SIGNOFF PASS cfa: 29 passed``
+
+Every stage through the top's detailed route gave the same reports as r2, and the top's ECO, final netlist, flat
+timing and clock reports are the same as the trial r2t's, so the flow repeats its result at 8 threads from an empty
+build. The own checks:
+
+::
+
+   check-targets pass
+   check-four-state pass
+   check-scan pass
+   check-flat pass
+   check-clock pass
+   signoff: both levels pass and every own check passes
+
+check-clock: 82.8 ps of skew and 506.8 ps of insertion at SS, 74.0 ps at TT and 76.1 ps at FF. check-flat: least
+bus-segment setup +10.4 ps (scan-in of ``u_slice3``, SS func), least hold +7.0 ps (drain data of ``u_slice1`` at
+FF), no pin over the slew limit.
+
+A ``signoff run signoff/cfa_slice.toml --record`` on r3's slice (``build/signoff/record_cfa_slice``, 15:58 to 16:05,
+``SIGNOFF PASS cfa_slice``, the same figures as ``runs/signoff.csv`` already held) was written beside the make run's
+own slice report before the top's sign-off started, and the top's levels check read that report (``cfa_slice``:
+``build/signoff/record_cfa_slice/report.json says PASS``). Both reports judge the same slice databases.
+
+A second run, r4, started at 13:47 from an empty build at d63f392 in another clone, with ``nice``. Its slice ended
+``SIGNOFF PASS cfa_slice: 28 passed`` with the same figures and the same detailed route (1 violation). It was
+stopped at 15:20 in the top's global placement, because beside r3 it would not have ended within the session.
+
+Short excerpts of r3's sign-off logs and own checks are in ``excerpts/r3_signoff.txt``.

@@ -1,0 +1,112 @@
+============================
+Olallieberry-CFA release 1.0
+============================
+
+Release 1.0 delivers Olallieberry-CFA as one hard block, ``cfa``, of 346.68 × 173.34 um with four copies of the
+hardened slice ``cfa_slice`` (169.128 × 61.56 um), in ASAP7 at 0.937 ns (1.067 GHz) and at 5.0 ns in scan shift.
+Both levels are signed off: the release run r3 gave ``SIGNOFF PASS cfa_slice`` and ``SIGNOFF PASS cfa``, and every
+check of the project's own passed.
+
+Contents
+========
+
+.. list-table:: What the release contains
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, one module per file
+     - ``rtl/``
+   * - top-level testbench, the slice's own bench and the project's models of the two SRAM macros
+     - ``tb/``
+   * - reference model, case generator and generated cases
+     - ``model/``, ``tests/``
+   * - proofs of the latency bounds and of the equivalent mutants
+     - ``formal/``
+   * - constraints of the modes func and shift for each level
+     - ``constraints/``
+   * - the flow: synthesis, scan, floorplan, grid, placement, clock tree, routing, ECO, finish, views, flat checks
+       and hand-off
+     - ``flow/``, ``Makefile``
+   * - sign-off configurations and limits
+     - ``signoff/``
+   * - specification, interface, bus plan, integration notes and design review
+     - ``doc/``
+   * - run records, layout pictures and report excerpts
+     - ``runs/``
+
+``make handoff`` writes the views for chip integration into ``build/handoff``: both levels' GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, the edge pin order for the DMA and the NoC bridge,
+and a ``MANIFEST`` with the commit and the digest of every file. The integration notes describe each view, the
+clock, the reset, the port budgets, the pin order, the power and the routing layers. The bus plan lists every
+inter-level bus with its stations, layers, routes and the worst slack of each segment from flat extracted timing.
+
+Release run
+===========
+
+You can repeat the release run from a clean checkout with an empty ``build/``:
+
+::
+
+   make -j2 signoff THREADS=8
+   make handoff THREADS=8
+
+Run r3 did this in 3 h 29 min for ``make signoff`` on this machine's 15 cores, and ``make handoff`` took 4 minutes.
+It started at commit 924ebc8, and its checkout moved to d63f392 before any sign-off step, a change that removes
+only the two rows of ``signoff/pending`` (no build stage reads that file). The hand-off's manifest names d63f392
+with a clean tree.
+
+.. list-table:: Results of the release run r3
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/cfa_slice.toml``
+     - ``SIGNOFF PASS cfa_slice: 28 passed``
+   * - ``signoff run signoff/cfa.toml``
+     - ``SIGNOFF PASS cfa: 29 passed``
+   * - check-targets (floorplan and scan targets)
+     - pass
+   * - check-four-state (Icarus, all-unknown start)
+     - pass
+   * - check-scan (shift through every chain)
+     - pass
+   * - check-flat (flat timing of every bus segment, SS and FF, both modes)
+     - pass, least setup +10.4 ps and least hold +7.0 ps
+   * - check-clock (skew and insertion across both levels)
+     - pass, 82.8 ps of skew and 506.8 ps of insertion at SS
+   * - ``make handoff``
+     - pass
+
+.. list-table:: Main figures of the release run r3
+   :header-rows: 1
+
+   * - Figure
+     - ``cfa_slice``
+     - ``cfa``
+   * - setup slack at SS (ps)
+     - +8.6
+     - +14.1
+   * - hold slack at FF (ps)
+     - +4.5
+     - +3.6
+   * - cells as routed
+     - 16,363
+     - 51,528
+   * - power at TT (mW), estimate
+     - 23.0
+     - 115.8
+   * - static IR drop
+     - 0.98%
+     - 1.81%
+
+The power and the macros' timing rest on the SRAM macros' typical-only Liberty and are estimates.
+
+Open items
+==========
+
+Nothing is open against a limit. The items that stay thin or open at hand-off are listed with their figures in the
+integration notes, section Open items, and in the README. The main ones are the top's hold slack at FF (+3.6 ps),
+the slice's static IR drop (0.98% of 1%), the slice's clock window (70 ps against its 55 ps share of the clock
+budget, while the skew across both levels meets 100 ps), the bin bounds without a station, and the latency bound from
+ingress to the slice's input register, which a proof covers and the testbench cannot see.

@@ -8,26 +8,21 @@ on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns
 
 ![Routed top](runs/cfa_route.png)
 
-The picture is the routed top (run r2, first pass): the four slices in the die's corners (dark red, drawn as blocks),
+The picture is the routed top of the release run r3: the four slices in the die's corners (dark red, drawn as blocks),
 the band of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
 egress beside the east edge.
 
-**The design is not signed off: no `make signoff` from an empty `build/` has yet given SIGNOFF PASS at both levels
-with every own check passing.** RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is derived
-in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um.
-
-The release run r2 (`runs/top_closure.rst`) built both levels from an empty `build/`. Its slice ends
-`SIGNOFF PASS cfa_slice: 28 passed`, with s18h's figures. Its top reached GDS with 0 router violations and
-ended `SIGNOFF FAIL cfa: 27 passed; failed: clocks, electrical` on its first pass (c60bd47): three egress registers
-47.4 ps from the registers' mean against 46.85 ps, and two pins 4 and 10 ps over the slew limit after fill. check-flat
-failed on the same two pins and on the scan-in segment of `u_slice3` (-23.1 ps), and check-clock on 100.0 ps of
-skew at SS. The ECO stage now pads early registers, tightens the scan inputs and looks further for slow nets
-(31c7af0). r2's second pass reran the top's ECO stage on the same detailed route: port skew and setup now pass
-(clocks 10 of 10) and the scan-in segment of `u_slice3` meets setup in flat timing (+10.2 ps), but two pins of one
-station net stay over the slew limit (0.3227 ns): `SIGNOFF FAIL cfa: 28 passed; failed: electrical`, and
-check-flat fails on the same pins, while check-targets, check-four-state, check-scan and check-clock pass.
-Earlier, the slice's run s18h and the top's run t14k passed their whole sign-off runs when built stage by stage.
-Each figure below names its run, and `runs/README.rst` names each run's commit.
+**Release 1.0 is signed off.** Its release run r3 (`runs/top_closure.rst`) built both levels from an empty
+`build/` in a clean checkout with one `make -j2 signoff THREADS=8` (3 h 29 min) and then `make handoff`. It ended
+`SIGNOFF PASS cfa_slice: 28 passed` and `SIGNOFF PASS cfa: 29 passed`, and check-targets, check-four-state,
+check-scan, check-flat and check-clock passed. The run started at commit 924ebc8; before any sign-off step ran, its
+checkout moved to d63f392, whose only change is the removal of the two rows of `signoff/pending`, which no build
+stage reads. The hand-off's manifest names d63f392 with a clean tree. The top's levels check read the slice's
+report from a `signoff --record` run on the same slice databases (also `SIGNOFF PASS cfa_slice`), which had been
+written beside the make run's own slice report before the top's sign-off began. RTL freeze is declared at commit 3ceb9ac, and
+the outline that it fixes is derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um,
+die 346.68 x 173.34 um. The release notes are `doc/release_notes.rst`. Each figure below names its run, and
+`runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,25 +30,25 @@ Each figure below names its run, and `runs/README.rst` names each run's commit.
 | End-of-batch marker to last output beat | at most 1,100 cycles | 668 | bench `+test=workload` |
 | Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four slices (proof `formal/cfa_latency`; the bench cannot see the slice input register) | proof, in CI |
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion in every bench run, and the proof) | every bench run, proof |
-| Slice setup slack at SS | not negative | +8.6 ps extracted after the ECO stage (s18: -15.1 ps, word 0's addend path) | s18h |
-| Slice hold slack at SS and FF | not negative | +22.4 ps SS, +4.5 ps FF (func), +18.6 ps SS, +7.1 ps FF (shift), extracted | s18h |
-| Slice routing | no violation | 0 router violations (s18 and s18e: 1, at word 2's macro pin edge; s16: 47) | s18h |
-| Top setup slack at SS | not negative | +14.2 ps after finish, slack check passes at sign-off (r2 first pass: +14.1 ps; t8: -41.4 ps, reset register to the root table's gate enables) | r2 |
-| Top hold slack at SS and FF | not negative | slack check passes at sign-off; first pass +20.5 ps SS, +3.8 ps FF (t8: -29.1 ps at the egress) | r2 |
-| Top routing | no violation | 0 router violations after 21 iterations, and again after the ECO stage (t8: 4 after 25) | r2 |
-| Inter-level bus segments, flat extracted timing | not negative | every segment meets setup (least +10.2 ps, scan-in of `u_slice3`; first pass -23.1 ps) and hold (least +7.2 ps, drain data of `u_slice1` at FF) | r2 second pass |
+| Slice setup slack at SS | not negative | +8.6 ps at sign-off (s18: -15.1 ps, word 0's addend path) | r3 |
+| Slice hold slack at SS and FF | not negative | +21.4 ps SS, +4.5 ps FF, both modes, at sign-off | r3 |
+| Slice routing | no violation | 0 router violations after the ECO stage (detailed route: 1, at word 2's macro pin edge; s16: 47) | r3 |
+| Top setup slack at SS | not negative | +14.1 ps at sign-off (t8: -41.4 ps, reset register to the root table's gate enables) | r3 |
+| Top hold slack at SS and FF | not negative | +20.1 ps SS, +3.6 ps FF, both modes, at sign-off (t8: -29.1 ps at the egress) | r3 |
+| Top routing | no violation | 0 router violations after 21 iterations, and again after the ECO stage (t8: 4 after 25) | r3 |
+| Inter-level bus segments, flat extracted timing | not negative | every segment meets setup (least +10.4 ps, scan-in of `u_slice3`; r2 first pass -23.1 ps) and hold (least +7.0 ps, drain data of `u_slice1` at FF) | r3 |
 | Slice starting utilization | 52% | 51.9% on the frozen outline | s16 |
 | Channel between slices of a row | at most 12 um | 8.4 um | t8, t9 |
 | Die outline | 2:1, long side east-west, fixed at RTL freeze: slice at most 10,412 um², die at most 60,094 um² | slice 169.128 x 61.56 um (10,411.5 um²), die 346.68 x 173.34 um (60,093.5 um²) | s16, t9 |
 | Scan chains | at most 700 flops | slice 542, top 588 | s16, t8 |
 | SLVT share of cells | at most 35% | slice 0.2%, top 0.2% | s16, t8 |
-| Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | s18h |
-| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,529 as routed | r2 second pass |
-| Clock insertion delay | under 595 ps | 506.8 ps at SS, flat extracted (t8 with s15: 596.0 ps) | r2 second pass |
-| Clock skew across both levels | at most 100 ps | 82.8 ps at SS, flat extracted (first pass 100.0 ps; t8 with s15: 180.8 ps); sign-off's port skew passes | r2 second pass |
-| Static IR drop | 1% slice, 2% top | slice 0.98% at 23.0 mW; top 1.81% at the slices' nodes, 115.75 mW in all | r2 |
-| Slew at every pin, both modes | at most 0.32 ns | missed: 2 pins of one station net, 0.3227 and 0.3209 ns, at sign-off and in flat timing; no slice input over (t14k flat: 11, up to 0.3747 ns) | r2 second pass |
-| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | r2 |
+| Cells per slice | planned 16,000 (requirements' estimate 22,000), at most 32,000 | 16,363 as routed | r3 |
+| Top's own cells | planned 49,000 (requirements' estimate 17,000), at most 98,000 | 51,528 as routed | r3 |
+| Clock insertion delay | under 595 ps | 506.8 ps at SS, flat extracted (t8 with s15: 596.0 ps) | r3 |
+| Clock skew across both levels | at most 100 ps | 82.8 ps at SS, 74.0 ps TT, 76.1 ps FF, flat extracted (r2 first pass 100.0 ps; t8 with s15: 180.8 ps); sign-off's port skew passes | r3 |
+| Static IR drop | 1% slice, 2% top | slice 0.98% at 23.0 mW; top 1.81% at the slices' nodes, 115.8 mW in all | r3 |
+| Slew at every pin, both modes | at most 0.32 ns | worst 0.301 ns at sign-off, no pin over in flat timing (r2 second pass: 0.3227 ns; t14k flat: 11 pins over) | r3 |
+| DRC, LVS | no class beyond a stock block's | both levels pass both (t8: M6.W.2, V7.M7.EN.1, M4.AUX.3, M4.S.1, 21 shorts) | r3 |
 
 ## RTL freeze
 
@@ -122,19 +117,17 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 ## Open items
 
-- Release run r2 (`make -j2 signoff` from an empty `build/`): the slice passes. The top's second pass (31c7af0)
-  fails electrical on two pins of one net, `u_station1.label[5]`'s flip-flop driving an `INVx1` 51 um and the ECO
-  split's buffer 78 um away (0.3227 and 0.3209 ns); the split put its buffer at the net's far end. check-flat fails
-  on the same pins. The first pass also missed port skew (47.4 ps), flat skew (100.0 ps) and the scan-in segment of
-  `u_slice3` (-23.1 ps), which the second pass's ECO stage fixed (`runs/top_closure.rst`). The ECO stage stopped on
-  DRT-1231 once in the second pass and went on in a new session, as it now does.
-- The slice views now give every input pin a slew limit, so the 11 flat slew misses behind `cfg_bound` of t14k are
-  gone in r2 (no slice input over its limit at sign-off or in flat timing). The bin bounds still have no station.
+- Thin margins in r3: the top's hold slack at FF is +3.6 ps and the slice's +4.5 ps, the slice's static IR drop is
+  0.98% of its 1%, and the top's worst slew is 0.301 ns of 0.32 ns.
+- The top's ECO stage stops once on DRT-1231 (a pin without access point on an untouched flip-flop) and goes on in a
+  second session that routes that net in full, as it did in r2 and r3.
+- The bin bounds (`cfg_bound`) have no station. The slice views give every input pin a slew limit, so the 11 flat
+  slew misses behind them in t14k are gone (none in r2 or r3).
 - The top's static IR drop passes at 1.81%, and about two thirds of it is the analysis's single entry point for each
   slice's current on its M5 straps (`doc/integration.rst`, section Power).
-- The slice's clock pins span 70 ps (s18), over the 55 ps that the clock budget gives the slice (`doc/spec.rst`,
-  section Clock tree). The skew across both levels still meets 100 ps on the routed levels (t14 with s18h: 82.1 ps).
-- The ECO stage's own report reads about -2,364 ps (slice) and -2,744 ps (r1's top) of setup in shift mode, while
+- The slice's clock pins span 70 ps (s18, unchanged in r3), over the 55 ps that the clock budget gives the slice
+  (`doc/spec.rst`, section Clock tree). The skew across both levels still meets 100 ps (r3: 82.8 ps at SS).
+- The ECO stage's own report reads about -2,364 ps (slice, r3 too) and -2,744 ps (r1's top) of setup in shift mode, while
   sign-off times the shift mode clean. On r1's ECO database the same sequence of modes gives that figure from the
   timer's worst-slack query, while path enumeration finds no violating path (worst +2,511.1 ps); the stage does not
   use it (`runs/top_closure.rst`).
