@@ -695,5 +695,5 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.
 
-`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` (run s18h-v) and
-``signoff run signoff/cfa.toml --record`` (run t14k), whose record check compares later runs with it.
+`signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` and ``signoff run signoff/cfa.toml
+--record`` on the databases of the release run r3, and the record check compares later runs with it.

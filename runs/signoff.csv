@@ -2,18 +2,18 @@ name,figure,value
 cfa,bench_cycles,18021
 cfa,bench_drain_cycles,668
 cfa,bench_points_per_kcycle,4000
-cfa,cell_area_um2,7471.35
+cfa,cell_area_um2,7471.86
 cfa,core_area_um2,60093.5
 cfa,die_area_um2,60093.5
 cfa,excepted_endpoints,0
 cfa,exceptions,2
-cfa,hold_slack_ns,0.002363
+cfa,hold_slack_ns,0.003625
 cfa,period_ns,0.937
-cfa,power_mw,115.697
-cfa,setup_slack_ns,0.004283
+cfa,power_mw,115.762
+cfa,setup_slack_ns,0.014121
 cfa,synth_cells,49160
-cfa,timed_endpoints,33768
-cfa,wire_length_um,558898
+cfa,timed_endpoints,33760
+cfa,wire_length_um,559578
 cfa_slice,bench_cycles,18021
 cfa_slice,bench_drain_cycles,668
 cfa_slice,bench_points_per_kcycle,4000

@@ -764,7 +764,35 @@ FF), no pin over the slew limit.
 A ``signoff run signoff/cfa_slice.toml --record`` on r3's slice (``build/signoff/record_cfa_slice``, 15:58 to 16:05,
 ``SIGNOFF PASS cfa_slice``, the same figures as ``runs/signoff.csv`` already held) was written beside the make run's
 own slice report before the top's sign-off started, and the top's levels check read that report (``cfa_slice``:
-``build/signoff/record_cfa_slice/report.json says PASS``). Both reports judge the same slice databases.
+``build/signoff/record_cfa_slice/report.json says PASS``). Both reports judge the same slice databases. With that
+folder moved out of ``build/signoff``, ``signoff run signoff/cfa.toml --only levels`` on r3 reads the make run's own
+report and passes (``build/signoff/cfa_slice/report.json says PASS``).
+
+``runs/signoff.csv`` was then recorded from r3's databases by ``signoff run signoff/cfa_slice.toml --record``
+(unchanged figures) and ``signoff run signoff/cfa.toml --record`` (16:28 to 16:51, ``SIGNOFF PASS cfa: 28 passed``,
+record not applicable in that mode). The top's rows moved from t14k's figures to r3's:
+
+.. list-table:: Top rows of ``runs/signoff.csv``
+   :header-rows: 1
+
+   * - Figure
+     - t14k
+     - r3
+   * - setup slack (ns)
+     - 0.004283
+     - 0.014121
+   * - hold slack (ns)
+     - 0.002363
+     - 0.003625
+   * - power (mW)
+     - 115.697
+     - 115.762
+   * - cell area (um²)
+     - 7471.35
+     - 7471.86
+   * - wire length (um)
+     - 558898
+     - 559578
 
 A second run, r4, started at 13:47 from an empty build at d63f392 in another clone, with ``nice``. Its slice ended
 ``SIGNOFF PASS cfa_slice: 28 passed`` with the same figures and the same detailed route (1 violation). It was

@@ -19,7 +19,8 @@ check-scan, check-flat and check-clock passed. The run started at commit 924ebc8
 checkout moved to d63f392, whose only change is the removal of the two rows of `signoff/pending`, which no build
 stage reads. The hand-off's manifest names d63f392 with a clean tree. The top's levels check read the slice's
 report from a `signoff --record` run on the same slice databases (also `SIGNOFF PASS cfa_slice`), which had been
-written beside the make run's own slice report before the top's sign-off began. RTL freeze is declared at commit 3ceb9ac, and
+written beside the make run's own slice report before the top's sign-off began; with that report moved away, the
+levels check passes on the make run's own. `runs/signoff.csv` is recorded from r3's databases. RTL freeze is declared at commit 3ceb9ac, and
 the outline that it fixes is derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um,
 die 346.68 x 173.34 um. The release notes are `doc/release_notes.rst`. Each figure below names its run, and
 `runs/README.rst` names each run's commit.
