@@ -15,15 +15,16 @@ egress beside the east edge.
 **Release 1.0 is signed off.** Its release run r3 (`runs/top_closure.rst`) built both levels from an empty
 `build/` in a clean checkout with one `make -j2 signoff THREADS=8` (3 h 29 min) and then `make handoff`. It ended
 `SIGNOFF PASS cfa_slice: 28 passed` and `SIGNOFF PASS cfa: 29 passed`, and check-targets, check-four-state,
-check-scan, check-flat and check-clock passed. The run started at commit 924ebc8; before any sign-off step ran, its
-checkout moved to d63f392, whose only change is the removal of the two rows of `signoff/pending`, which no build
-stage reads. The hand-off's manifest names d63f392 with a clean tree. The top's levels check read the slice's
-report from a `signoff --record` run on the same slice databases (also `SIGNOFF PASS cfa_slice`), which had been
-written beside the make run's own slice report before the top's sign-off began; with that report moved away, the
-levels check passes on the make run's own. `runs/signoff.csv` is recorded from r3's databases. RTL freeze is declared at commit 3ceb9ac, and
-the outline that it fixes is derived in `doc/spec.rst` (section Outline at RTL freeze): slice 169.128 x 61.56 um,
-die 346.68 x 173.34 um. The release notes are `doc/release_notes.rst`. Each figure below names its run, and
-`runs/README.rst` names each run's commit.
+check-scan, check-flat and check-clock passed. The release notes are `doc/release_notes.rst`.
+
+The run started at commit 924ebc8. Before any sign-off step ran, its checkout moved to d63f392, whose only change is
+the removal of the two rows of `signoff/pending`, a file that no build stage reads, and the hand-off's manifest names
+d63f392 with a clean tree. The top's levels check read the slice's report from a `signoff --record` run on the same
+slice databases (also `SIGNOFF PASS cfa_slice`), which had been written beside the make run's own slice report; with
+that report moved away, the levels check passes on the make run's own. `runs/signoff.csv` is recorded from r3's
+databases. RTL freeze is declared at commit 3ceb9ac, and the outline that it fixes is derived in `doc/spec.rst`
+(section Outline at RTL freeze): slice 169.128 x 61.56 um, die 346.68 x 173.34 um. Each figure below names its run,
+and `runs/README.rst` names each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
