@@ -8,6 +8,7 @@ include flow/cfa_slice/block.mk
 include flow/cfa/block.mk
 include flow/flat/flat.mk
 include flow/handoff/handoff.mk
+include flow/eco1/eco1.mk
 
 .PHONY: help ci
 help:

@@ -257,13 +257,14 @@ R2, R3 and so on, and the first edge that samples it high again E.
      - low after R1 and until the clearing drain ends, and high again at the edge 128·BEATS + 6 cycles after E (646
        at BINS = 16)
    * - ``ob_tvalid``
-     - low after R3 and until the first packet or status beat of a batch accepted after the reset. From a random
-       start state it is undefined until R3.
+     - low after R1 and until the first packet or status beat of a batch accepted after the reset, from any start
+       state
    * - ``pt_`` beats
      - a beat accepted at R1 or earlier that has not produced all its output is lost
    * - ``ob_`` beats
-     - beats transferred at R3 or earlier stand, and the rest of the interrupted batch's output never comes. After
-       power-up, a beat transferred at R3 or earlier holds undefined data.
+     - a beat on offer before R1 is transferred at R1 if ``ob_tready`` is high there, and stands. Otherwise it is
+       lost, and the rest of the interrupted batch's output never comes. After power-up, a beat transferred at R1
+       holds undefined data.
 
 Reset restarts the batch number at 0 and sets the configuration to base 0, width 0 and cluster limit 1. The clearing
 drain after reset sends nothing and is not a batch.
@@ -432,8 +433,8 @@ model does.
    * - reset in the middle of a drain
      - the drain stops, any packet of the batch may be cut short, and no status beat is sent for it
    * - reset in the middle of output
-     - beats may still be transferred up to R3, then ``ob_tvalid`` falls after R3 without a transfer, the packet is
-       cut short and nothing more of the batch is sent
+     - a beat on offer may still be transferred at R1, then ``ob_tvalid`` falls after R1 without a transfer, the
+       packet is cut short and nothing more of the batch is sent
    * - the first access after reset
      - a beat offered in the first cycle after reset waits until ``pt_tready`` rises at the end of the clearing
        drain, and ``ob_tvalid`` stays low until the first batch's output

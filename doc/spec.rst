@@ -555,7 +555,7 @@ slice's other stations. Synthesis keeps every copy.
    * - ``fold_rst_n``
      - the fold and the record store
    * - ``egress_rst_n``
-     - the egress, ``ob_tvalid`` included
+     - the egress. ``ob_tvalid`` is also reset by ``rst_n`` itself.
    * - ``u_station<k>.reset_n`` (k = 0 to 3)
      - slice k and the valid bits of its stations
 
@@ -564,12 +564,22 @@ and restarts the batch number at 0. Everything in flight is lost: beats accepted
 slices, a drain and any output not yet sent. A clock gate in front of a bank that has a reset value is enabled
 during reset, so the bank sees clock edges while it is reset.
 
-No port accepts a transfer while the logic behind it is in reset. The ``pt_tready`` register therefore takes its
-reset from ``rst_n`` itself as well as from the ingress copy. It is reset at R1, two edges ahead of the ingress, and
-stays low until the clearing drain ends. ``ob_tvalid`` is reset with the egress, at R3. Up to R3 the egress runs on
-as before the reset, so a beat transferred at R3 or earlier is a valid beat of the interrupted output. From a random
-start state, ``ob_tvalid`` and the beat on ``ob_tdata`` are undefined until R3, so after power-up a sink must ignore
-any beat up to R3.
+No port accepts or offers a transfer while the logic behind it is in reset. The ``pt_tready`` and ``ob_tvalid``
+registers therefore take their reset from ``rst_n`` itself as well as from their unit's copy. Both are reset at R1,
+two edges ahead of their units, and stay low through the reset. ``pt_tready`` stays low until the clearing drain ends,
+and ``ob_tvalid`` until the first packet or status beat of a batch accepted after the reset.
+
+A beat on offer on ``ob_`` in the cycle before R1 is transferred at R1 if ``ob_tready`` is high there, and is a valid
+beat of the interrupted output. If ``ob_tready`` is low at R1, the beat is lost. Every later beat of the interrupted
+output is lost too. The egress itself runs on until R3, so it may take one or two more beats from its buffer into the
+output register at R2 and R3, but with ``ob_tvalid`` low none of them is offered. ``ob_tlast`` and ``ob_tuser`` are
+reset at R3 and ``ob_tdata`` is not reset, so they are undefined while ``ob_tvalid`` is low after power-up. From any
+start state ``ob_tvalid`` is low and known after R1.
+
+The path from the ``rst_n`` pin to the ``ob_tvalid`` register is a single-cycle path across the die, from the west edge
+to the east edge, timed against the pin's 468 ps input budget like the path to ``pt_tready``. Release 1.0 reset
+``ob_tvalid`` with the egress at R3, so a beat could still be offered at R1 and R2 and transferred up to R3. Release
+1.1 adds the port reset by an ECO on the routed 1.0 top, whose run record gives the path's slack.
 
 Minimum length
 --------------
@@ -588,7 +598,11 @@ as follows:
      - ``rst_n``, and the ingress copy
      - R1
      - R(L+2)
-   * - top units and stations, ``ob_tvalid`` included
+   * - ``ob_tvalid``
+     - ``rst_n``, and the egress copy
+     - R1
+     - R(L+2)
+   * - top units and stations
      - ``rst_n_q``, then the unit's copy or the reset station
      - R3
      - R(L+2)
@@ -603,7 +617,7 @@ The length follows from three cases:
   the slice is reset at R4, and the data station would take it at R4. The top must therefore still be in reset at R4,
   which needs L + 2 ≥ 4.
 * ``pt_tready`` is reset by ``rst_n`` at R1 to RL and by the ingress copy at R3 to R(L+2). It stays low without a
-  gap when L ≥ 2.
+  gap when L ≥ 2. The same holds for ``ob_tvalid`` and the egress copy.
 * One more edge keeps both levels in reset together at two edges (R4 and R5), which needs L + 2 ≥ 5, so L ≥ 3.
 
 The minimum of 4 cycles gives one cycle of margin over these, and both levels are then in reset together at R4 to R6.
