@@ -9,6 +9,7 @@ include flow/cfa/block.mk
 include flow/flat/flat.mk
 include flow/handoff/handoff.mk
 include flow/eco1/eco1.mk
+include flow/eco1/checks.mk
 
 .PHONY: help ci
 help:
@@ -21,9 +22,9 @@ help:
 	@echo "make check-scan   shift through every chain of the placed slice and top"
 	@echo "make check-flat   flat setup and hold of both levels and every slice bus segment, SS and FF, both modes"
 	@echo "make check-clock   clock skew and insertion across both levels, SS, TT and FF"
-	@echo "make signoff   both levels to GDS, sign-off of each and every own check"
+	@echo "make signoff   both levels of 1.0 and the ECO of 1.1 to GDS, sign-off of each and every own check"
+	@echo "make cfa_eco1-src | cfa_eco1-synth | cfa_eco1-place | cfa_eco1-route | cfa_eco1-final   the ECO of 1.1"
 	@echo "make macro-views   the memories' Liberty for the sign-off's power (kit view without its placeholder power)"
-	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from their final databases, with a manifest"
 	@echo "make bus-plan-tables BUS_PLAN_RUN=...   the bus plan's slack tables from check-flat's report"
 	@echo "make edge-pins EDGE_PINS_RUN=...   the edge pin tables of the integration notes from a top database"
 	@echo "THREADS=4 by default"
@@ -69,17 +70,26 @@ own-checks: cfa_slice-final cfa-final
 	  echo "$$check $$result" | tee -a $(BUILD)/own_checks.log; \
 	done
 
-# Both levels to GDS, then sign-off of each and the project's own checks. With make -j2 the slice's sign-off runs
-# beside the top's build, and the own checks beside the top's sign-off. The target fails at the end if any level or
-# check failed.
+# Own checks of the ECO on its final database. A failed check does not stop make; the signoff target reads each
+# result from the ECO's own log at the end.
+.PHONY: own-checks-eco1
+own-checks-eco1: cfa_eco1-final cfa_eco1-src
+	-$(MAKE) --no-print-directory cfa_eco1-own-checks
+
+# Release 1.0's levels to GDS, then the ECO of release 1.1 on the released top, sign-off of all three and the own
+# checks of both releases. With make -j2 the slice's sign-off runs beside the top's build, and the ECO beside the
+# top's sign-off. The target fails at the end if any level or check failed.
 .PHONY: signoff
-signoff: signoff-cfa_slice signoff-cfa own-checks
+signoff: signoff-cfa_slice signoff-cfa own-checks signoff-cfa_eco1 own-checks-eco1
 	@failed=""; \
-	for config in cfa_slice cfa; do \
+	for config in cfa_slice cfa cfa_eco1; do \
 	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  grep -qx "$$check pass" $(BUILD)/own_checks.log || failed="$$failed $$check"; \
 	done; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	  grep -qx "$$check pass" $(ECO1_DIR)/own_checks.log || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both levels pass and every own check passes"
+	echo "signoff: all three sign-offs pass and every own check of both releases passes"

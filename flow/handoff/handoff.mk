@@ -1,8 +1,14 @@
 # Hand-off views of both levels, bus plan tables and edge pin order
 
-.PHONY: handoff bus-plan-tables edge-pins
+.PHONY: handoff handoff-1.0 bus-plan-tables edge-pins
 
-HANDOFF_DIR := $(BUILD)/handoff
+# Release to hand off, and the folder of the top's final files for it. Release 1.1 is the first functional ECO on
+# the routed top of 1.0 and keeps 1.0's slice.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_TOP_DIR.1.0 := $(BUILD)/cfa
+HANDOFF_TOP_DIR.1.1 = $(ECO1_FINAL_DIR)
+HANDOFF_TOP_DIR = $(HANDOFF_TOP_DIR.$(HANDOFF_RELEASE))
+HANDOFF_DIR ?= $(BUILD)/handoff/$(HANDOFF_RELEASE)
 
 # Runs of the final databases, for the manifest
 HANDOFF_RUN ?=
@@ -11,10 +17,16 @@ HANDOFF_RUN ?=
 # routing run. Each level's views are made from its own 6_final files.
 HANDOFF_SLICE := $(addprefix $(BUILD)/cfa_slice/,6_final.odb 6_final.gds 6_final.v 6_final.spef \
   views_final/cfa_slice.lef views_final/cfa_slice_SS.lib views_final/cfa_slice_TT.lib views_final/cfa_slice_FF.lib)
-HANDOFF_TOP := $(addprefix $(BUILD)/cfa/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
+HANDOFF_TOP = $(addprefix $(HANDOFF_TOP_DIR)/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
 HANDOFF_SDC := $(foreach level,cfa_slice cfa,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
+
 handoff:
+	@if [ -z "$(HANDOFF_TOP_DIR)" ]; then echo "handoff: no top database for release $(HANDOFF_RELEASE)"; \
+	  echo "handoff: FAIL"; exit 1; fi
+	@echo "handoff: release $(HANDOFF_RELEASE), top from $(HANDOFF_TOP_DIR)"
 	@missing=""; \
 	for file in $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC); do \
 	  [ -s $$file ] || missing="$$missing $$file"; \
@@ -27,32 +39,37 @@ handoff:
 	cp $(BUILD)/cfa_slice/6_final.v $(HANDOFF_DIR)/cfa_slice/cfa_slice.v
 	cp $(BUILD)/cfa_slice/views_final/cfa_slice.lef $(BUILD)/cfa_slice/views_final/cfa_slice_*.lib $(HANDOFF_DIR)/cfa_slice/
 	@echo "handoff: top layout and netlist"
-	cp $(BUILD)/cfa/6_final.gds $(HANDOFF_DIR)/cfa/cfa.gds
-	cp $(BUILD)/cfa/6_final.v $(HANDOFF_DIR)/cfa/cfa.v
+	cp $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF_DIR)/cfa/cfa.gds
+	cp $(HANDOFF_TOP_DIR)/6_final.v $(HANDOFF_DIR)/cfa/cfa.v
 	@# The platform's extraction rules have one process corner, so one SPEF serves SS, TT and FF; the corner names
 	@# are hard links to it.
+	cp $(BUILD)/cfa_slice/6_final.spef $(HANDOFF_DIR)/cfa_slice/cfa_slice_SS.spef
+	cp $(HANDOFF_TOP_DIR)/6_final.spef $(HANDOFF_DIR)/cfa/cfa_SS.spef
 	set -e; for level in cfa_slice cfa; do \
-	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$${level}_SS.spef; \
 	  ln $(HANDOFF_DIR)/$$level/$${level}_SS.spef $(HANDOFF_DIR)/$$level/$${level}_TT.spef; \
 	  ln $(HANDOFF_DIR)/$$level/$${level}_SS.spef $(HANDOFF_DIR)/$$level/$${level}_FF.spef; \
 	done
 	@echo "handoff: top abstract and timing models"
 	set -o pipefail; for corner in SS TT FF; do \
-	  BLOCK=cfa SLICE_VIEWS=views_final HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	  BLOCK=cfa SLICE_VIEWS=views_final HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BUILD_DIR=$(HANDOFF_TOP_DIR) \
+	    HANDOFF_CORNER=$$corner \
 	    $(OPENROAD) flow/handoff/top_views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/top_views_$$corner.log || exit 1; \
 	done
 	@echo "handoff: constraints by mode"
 	set -o pipefail; for level in cfa_slice cfa; do \
+	  if [ $$level = cfa ]; then database_dir=$(HANDOFF_TOP_DIR); else database_dir=$(BUILD)/cfa_slice; fi; \
 	  for mode in func shift; do \
-	    BLOCK=$$level SLICE_VIEWS=views_final HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode \
+	    BLOCK=$$level SLICE_VIEWS=views_final HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BUILD_DIR=$$database_dir \
+	      HANDOFF_MODE=$$mode \
 	      $(OPENROAD) flow/handoff/write_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$${level}_$$mode.log || exit 1; \
 	  done; \
 	done
 	@echo "handoff: edge pin order"
-	set -o pipefail; EDGE_PINS_ODB=$(BUILD)/cfa/6_final.odb EDGE_PINS_DIR=$(HANDOFF_DIR)/cfa \
+	set -o pipefail; EDGE_PINS_ODB=$(HANDOFF_TOP_DIR)/6_final.odb EDGE_PINS_DIR=$(HANDOFF_DIR)/cfa \
 	  $(OPENROAD) flow/handoff/edge_pins.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/edge_pins.log
-	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) "$(HANDOFF_RUN)" $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC)
-	@echo "handoff: PASS, $(HANDOFF_DIR)"
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RELEASE) $(HANDOFF_TOP_DIR) "$(HANDOFF_RUN)" \
+	  $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC)
+	@echo "handoff: PASS, release $(HANDOFF_RELEASE) in $(HANDOFF_DIR)"
 
 # Slack tables of the bus plan from a check-flat report; BUS_PLAN_RUN names the run that made it
 BUS_PLAN_RUN ?=

@@ -1,8 +1,8 @@
 # Hand-off manifest
 
-set inputs [lassign $argv out_dir run]
-if {$out_dir eq "" || ![file isdirectory $out_dir]} {
-  puts stderr "usage: tclsh flow/handoff/manifest.tcl HANDOFF_DIR RUN INPUT..."
+set inputs [lassign $argv out_dir release top_dir run]
+if {$out_dir eq "" || ![file isdirectory $out_dir] || $release eq "" || $top_dir eq ""} {
+  puts stderr "usage: tclsh flow/handoff/manifest.tcl HANDOFF_DIR RELEASE TOP_DIR RUN INPUT..."
   exit 1
 }
 
@@ -10,7 +10,7 @@ if {$out_dir eq "" || ![file isdirectory $out_dir]} {
 set commit [exec git rev-parse HEAD]
 set changes [exec git status --porcelain]
 set tree [expr {$changes eq "" ? "clean" : "modified"}]
-puts "handoff: commit $commit, tree $tree"
+puts "handoff: release $release, top from $top_dir, commit $commit, tree $tree"
 
 # Every view that the hand-off must hold, by level
 set expected {
@@ -44,6 +44,8 @@ proc digest {file} {
 
 set lines {}
 lappend lines "Olallieberry-CFA hand-off" ""
+lappend lines "release $release"
+lappend lines "top     $top_dir"
 lappend lines "commit  $commit"
 lappend lines "tree    $tree"
 if {$tree ne "clean"} {

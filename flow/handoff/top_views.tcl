@@ -5,8 +5,16 @@ source flow/lib/flow.tcl
 set corner $::env(HANDOFF_CORNER)
 set out_dir $::env(HANDOFF_DIR)/$design
 file mkdir $out_dir
+
+# Read the release's final files, which keep the stage's names in their own folder
+set build_dir $::env(HANDOFF_BUILD_DIR)
+foreach file [list $build_dir/6_final.odb $build_dir/6_final.spef] {
+  if {![file readable $file]} {
+    error "handoff: missing $file"
+  }
+}
 load_stage 6_final $corner
-puts "handoff: $design 6_final at $corner, slice views $slice_views"
+puts "handoff: $design $build_dir/6_final.odb at $corner, slice views $slice_views"
 
 # Time the routed top on its extracted parasitics, with the slice's timing model of the same corner
 read_spef $build_dir/6_final.spef
