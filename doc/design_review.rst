@@ -13,6 +13,11 @@ Rows C1-1 to C3-3 come from the review of three later changes to the architectur
 of its budget between the levels (C1), the reset distribution (C2) and one station per slice for each bus (C3). A
 fix marked open is accepted but not built or not yet covered by its run.
 
+Rows E1-1 to E1-13 come from the review of release 1.1's change, the reset of ``ob_tvalid`` from the ``rst_n`` pin at
+R1, made as an ECO on the routed top of release 1.0. The review worked the cases through the specification, the
+RTL patch and a small simulation of the egress, before the ECO was built. Its timing row used the routed top of
+release 1.0.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -244,3 +249,91 @@ fix marked open is accepted but not built or not yet covered by its run.
      - ``+test=workload``, ``+test=clear`` and ``+test=random`` (drain data through the stations, pass),
        ``make check-flat`` per segment at SS and FF (tried on the synthesized top with ideal clocks; on routed
        databases open)
+   * - E1-1
+     - Reset in mid-output with ``ob_tready`` low at R1. No beat is transferred and ``ob_tvalid`` is 0 after R1. The
+       output register takes two more buffered beats at R2 and R3, offers neither, and the egress is reset at R3.
+       ``status_sent`` and ``batch_number`` are unchanged until R3.
+     - none
+     - The beat is lost, as the interface description (Reset at the ports) says.
+     - ``+test=reset`` and ``+test=reset_random`` (4 and 6 resets with a beat lost at R1)
+   * - E1-2
+     - Reset in mid-output with ``ob_tready`` high at R1. Beat 0 is transferred at R1, and beats 1 to 3 enter the output
+       register at R1 to R3 and are lost. Release 1.0 transferred beats 0 to 2.
+     - none
+     - The specification's text said one or two beats enter the output register after R1. It now says up to three.
+     - ``+test=reset`` and ``+test=reset_random`` (2 and 3 resets with a beat transferred at R1)
+   * - E1-3
+     - A status beat transferred at R1 is counted, and the drain sequencer's busy flag clears at R2. Any drain start
+       that this allows is cleared by the sequencer's own reset at R3. No handshake is possible at R2 or R3.
+     - none
+     - The same as in release 1.0.
+     - ``+test=reset_random``
+   * - E1-4
+     - Resets of 4, 3 and 2 cycles keep ``ob_tvalid`` low without a gap. A reset of 1 cycle lets a stale beat be
+       offered at R2 and transferred at R3.
+     - none
+     - The minimum length of 4 cycles already forbids it.
+     - ``+test=reset`` and ``+test=reset_random`` at 4 cycles (42 resets)
+   * - E1-5
+     - A reset in the clearing drain of an earlier reset, also with a single high edge between them, keeps
+       ``ob_tvalid`` low throughout.
+     - none
+     - None needed.
+     - ``+test=reset`` (2 resets), ``+test=reset_random`` (6 resets)
+   * - E1-6
+     - From an all-unknown start, ``ob_tvalid`` is 0 after R1. ``ob_tlast`` and ``ob_tuser`` are unknown until R3 and
+       ``ob_tdata`` until the first beat. From a random two-state start an undefined beat can be transferred at R1 and
+       counted as a status handshake, which R3 clears. Release 1.0 left ``ob_tvalid`` unknown after R1 and R2.
+     - none
+     - None needed.
+     - ``make cfa_eco1-check-four-state`` (``ob_tvalid`` checked from R1), sign-off's gate-level simulation from
+       random starts
+   * - E1-7
+     - With only the RTL patch, the testbench checks ``ob_tvalid`` from R3 and the four-state bench from edge 3, so the
+       1.0 RTL still passes ``reset``, ``reset_random`` and the four-state run, and a mutant that drops the pin's reset
+       term cannot be killed.
+     - medium
+     - The ECO's test patch checks ``ob_tvalid`` low and known from R1 in every bench run and in the four-state run.
+       On the 1.0 RTL, ``reset`` fails at cycle 2861 and ``reset_random`` at cycle 1411 ("ob_tvalid is 1 after reset
+       edge R1"), and the four-state run fails at edges 1 and 2.
+     - ``+test=reset``, ``+test=reset_random``, ``make cfa_eco1-check-four-state``
+   * - E1-8
+     - ``ob_tvalid`` is still high in the cycle before R1, while ``rst_n`` is already low, so a sink on the same reset
+       discards the beat that the design counts as transferred at R1, a status beat included.
+     - low
+     - No change to the RTL. A flip-flop with an asynchronous reset has no scan twin in ASAP7, and gating the port
+       with ``rst_n`` would add a 468 ps input to 470 ps output path in a 937 ps cycle. The specification and the
+       interface description say that such a sink discards the R1 beat.
+     - document review
+   * - E1-9
+     - The text said that ``ob_tlast`` and ``ob_tuser`` are undefined while ``ob_tvalid`` is low, and the interface's
+       special-case table had ``ob_tvalid`` fall after R1 "without a transfer" right after allowing one at R1.
+     - low
+     - Reworded in both documents.
+     - document review
+   * - E1-10
+     - The README, the integration notes and the specification's test plan still described the reset of release 1.0.
+     - low
+     - Each statement now names its release.
+     - document review
+   * - E1-11
+     - The ECO's sign-off configuration had no ``[frozen]`` table, so nothing compared its layout with release 1.0's.
+     - low
+     - The table keeps ports, pins, pin order, outline, placement and clock tree of the released top, with the fillers
+       taken out under the new cells listed.
+     - sign-off's frozen check of ``cfa_eco1``
+   * - E1-12
+     - The new path from the ``rst_n`` pin (x 0, y 63.9 um) to the ``ob_tvalid`` register (x 308.3, y 109.1 um) has
+       about 325 ps from pin to D once the launch at the mean clock arrival and the register's early, derated clock
+       are counted. Four repeaters about 88 um apart and an AND2 in front of D estimate at +110 ps in LVT on M6 and
+       M7, and at -2 ps in RVT on M4 and M5. Starting at the port buffer's output would load a BUFx2 already at 179 ps
+       of slew.
+     - none
+     - The path starts at the pin, with SLVT repeaters.
+     - the ECO's placement and final timing reports, sign-off setup at SS and hold at FF
+   * - E1-13
+     - In scan shift every flip-flop takes its scan input, so the tester's level on ``rst_n`` never reaches a chain.
+       The ECO adds no flip-flop.
+     - none
+     - None needed.
+     - ``make cfa_eco1-check-scan``, shift-mode timing at sign-off

@@ -262,9 +262,9 @@ R2, R3 and so on, and the first edge that samples it high again E.
    * - ``pt_`` beats
      - a beat accepted at R1 or earlier that has not produced all its output is lost
    * - ``ob_`` beats
-     - a beat on offer before R1 is transferred at R1 if ``ob_tready`` is high there, and stands. Otherwise it is
-       lost, and the rest of the interrupted batch's output never comes. After power-up, a beat transferred at R1
-       holds undefined data.
+     - a beat on offer before R1 is transferred at R1 if ``ob_tready`` is high there, and stands for a sink that is
+       out of reset at R1. A sink that shares ``rst_n`` discards it. Otherwise the beat is lost, and the rest of the
+       interrupted batch's output never comes. After power-up, a beat transferred at R1 holds undefined data.
 
 Reset restarts the batch number at 0 and sets the configuration to base 0, width 0 and cluster limit 1. The clearing
 drain after reset sends nothing and is not a batch.
@@ -433,7 +433,7 @@ model does.
    * - reset in the middle of a drain
      - the drain stops, any packet of the batch may be cut short, and no status beat is sent for it
    * - reset in the middle of output
-     - a beat on offer may still be transferred at R1, then ``ob_tvalid`` falls after R1 without a transfer, the
+     - a beat on offer may still be transferred at R1. ``ob_tvalid`` is low after R1 whether or not it was, the
        packet is cut short and nothing more of the batch is sent
    * - the first access after reset
      - a beat offered in the first cycle after reset waits until ``pt_tready`` rises at the end of the clearing

@@ -570,11 +570,13 @@ two edges ahead of their units, and stay low through the reset. ``pt_tready`` st
 and ``ob_tvalid`` until the first packet or status beat of a batch accepted after the reset.
 
 A beat on offer on ``ob_`` in the cycle before R1 is transferred at R1 if ``ob_tready`` is high there, and is a valid
-beat of the interrupted output. If ``ob_tready`` is low at R1, the beat is lost. Every later beat of the interrupted
-output is lost too. The egress itself runs on until R3, so it may take one or two more beats from its buffer into the
-output register at R2 and R3, but with ``ob_tvalid`` low none of them is offered. ``ob_tlast`` and ``ob_tuser`` are
-reset at R3 and ``ob_tdata`` is not reset, so they are undefined while ``ob_tvalid`` is low after power-up. From any
-start state ``ob_tvalid`` is low and known after R1.
+beat of the interrupted output. If ``ob_tready`` is low at R1, the beat is lost. ``ob_tvalid`` is low after R1 in
+both cases, and every later beat of the interrupted output is lost. The egress itself runs on until R3, so its output
+register may take up to three more beats from the buffer at R1, R2 and R3, and offers none of them. Note that the
+design counts a beat transferred at R1, a status beat included, while a sink that shares ``rst_n`` is already in
+reset at R1 and discards it. After power-up ``ob_tlast`` and ``ob_tuser`` are undefined until R3, and they are 0
+from R3 until the first beat. ``ob_tdata`` has no reset and is undefined until the first beat. From any start state ``ob_tvalid`` is low and
+known after R1.
 
 The path from the ``rst_n`` pin to the ``ob_tvalid`` register is a single-cycle path across the die, from the west edge
 to the east edge, timed against the pin's 468 ps input budget like the path to ``pt_tready``. Release 1.0 reset
@@ -1160,52 +1162,75 @@ ports directly, drains the beats of a label in any order and checks every beat a
 Latency bounds
 --------------
 
-The bench sees only the ports of ``cfa``, so it cannot observe a slice's input register. The bounds are therefore
-covered as follows:
+The bench sees only the ports of ``cfa``, but the RTL's own assertions run in every bench run and see the registers
+on the way. In release 1.1 the bounds are covered as follows:
 
 .. list-table:: Latency checks
    :header-rows: 1
 
    * - Bound
-     - Check
+     - Check in every bench run
+     - Other check
      - Seen to fail
    * - point, ingress register to each slice's input register, exactly 5 cycles, all four slices
-     - proof ``formal/cfa_latency`` (smtbmc with z3), for every slice; in every bench run, the top's assertion that
-       each station takes its lane one cycle after the front
-     - the proof fails on a scratch copy with one more register between ``u_station2`` and ``u_slice2``'s ``pt_``
-       pins, while every bench run still passes on that copy
+     - the top's assertion that each station ``u_station<k>`` holds the lane's valid bit and its x, y and z exactly 4
+       cycles after the ingress register decided the point (``g_point_check``), the top's assertion that each station
+       takes its lane one cycle after the front, and the slice's assertion that its input register takes the valid bit
+       one cycle after its port
+     - proof ``formal/cfa_latency`` (smtbmc with z3), for every slice
+     - every bench run fails on the first point on a scratch copy with one more register on lane 2 between the front
+       and ``u_station2``, and also when only x, y and z are delayed there. The proof fails on a scratch copy with one
+       more register between ``u_station2`` and ``u_slice2``'s ``pt_`` pins, which every bench run still passes.
    * - drain beats aligned at the reduction input register exactly 6 cycles after issue, all four slices
-     - proof ``formal/cfa_latency``; in every bench run, the top's alignment assertion; the run ``markers`` checks
-       the status beat exactly 673 or 667 cycles after its marker
+     - the top's alignment assertion, and in the run ``markers`` the status beat exactly 673 or 667 cycles after its
+       marker
+     - proof ``formal/cfa_latency``
      - the proof and the bench run ``workload`` fail on a scratch copy with one more register on ``u_slice2``'s drain
        data path
+
+The slice's assertion checks the valid bit only, so the coordinates are checked by a bench run up to the station.
+The station drives the slice's ``pt_`` pins directly, and only the proof covers the wire from the station to the slice.
+Release 1.0 had neither the four-cycle assertion nor the coordinates in any bench run.
 
 Reset cases
 -----------
 
-Every reset below is of the minimum length of 4 cycles.
+Every reset below is of the minimum length of 4 cycles unless the table says otherwise. From R1 of every reset until a
+batch accepted after the reset sends its first beat, every bench run checks that ``ob_tvalid`` is low and known, and
+that no beat is transferred after R1. At each R1 the bench prints whether a beat on offer was transferred or lost, and
+what the reset interrupted.
 
-.. list-table:: Reset cases and their bench runs
+.. list-table:: Reset cases and their bench runs (release 1.1)
    :header-rows: 1
 
    * - Case
-     - Bench run
-   * - reset alone in mid-traffic
-     - ``reset`` (12 resets), ``reset_random`` (30 resets at random moments, 6 of them in mid-batch with a beat on
-       offer through the reset)
-   * - an access in the first cycle after reset ends
-     - every reset of ``reset`` and ``reset_random``, each followed by a beat in the first cycle
-   * - reset on both streams at once
-     - ``reset_random``: 24 of its resets have a ``pt_`` beat on offer at R1, 9 have ``ob_tvalid`` high and 6 have
-       transfers under way on both streams
-   * - reset in mid-drain
-     - ``reset`` (output held and output flowing), ``reset_random`` (6 resets at random points of a drain and 6 in
-       the clearing drain)
-   * - reset from a random start state
-     - the slice bench starts from random register values; the top's bench runs start from zeros in RTL, and the
-       four-state run (``make check-four-state``) starts from all-unknown values with idle inputs
+     - ``reset`` (13 resets)
+     - ``reset_random`` (30 resets)
+   * - beat on offer at R1 with ``ob_tready`` high, transferred at R1
+     - 2
+     - 3
+   * - beat on offer at R1 with ``ob_tready`` low, lost (one with ``ob_tready`` high again from R2)
+     - 4
+     - 6
+   * - minimum length of 4 cycles
+     - 12 (the other is 9 cycles)
+     - 30
+   * - in the clearing drain
+     - 2
+     - 6
+   * - in mid-output
+     - 6
+     - 11
+   * - in mid-drain
+     - 2
+     - 1
 
-Gate-level runs from random start states were not run for these cases.
+Every reset is followed by a beat in the first cycle after it ends, and ``reset_random`` has resets with a ``pt_``
+beat on offer at R1 and transfers under way on both streams. The slice bench starts from random register values, the
+top's bench runs start from zeros in RTL, and the four-state run (``make check-four-state`` for release 1.0,
+``make cfa_eco1-check-four-state`` for 1.1) starts from all-unknown values with idle inputs and checks ``ob_tvalid``
+low and known from R1. The sign-off's gate-level simulation runs every bench run, ``reset`` and ``reset_random``
+included, on the synthesized and on the final netlist, from three random start states and from all ones.
 
 Equivalent mutants
 ------------------

@@ -52,3 +52,9 @@ reason = "scan flip-flops are swapped in and chained by the flow after synthesis
 what = "unread_input"
 names = ["pt_tdata[55]", "pt_tdata[56]", "pt_tdata[57]", "pt_tdata[58]", "pt_tdata[59]", "pt_tdata[119]", "pt_tdata[120]", "pt_tdata[121]", "pt_tdata[122]", "pt_tdata[123]", "pt_tdata[183]", "pt_tdata[184]", "pt_tdata[185]", "pt_tdata[186]", "pt_tdata[187]", "pt_tdata[247]", "pt_tdata[248]", "pt_tdata[249]", "pt_tdata[250]", "pt_tdata[251]"]
 reason = "bits 59 to 55 of every lane belong to no lane format, and the interface specification (Lane formats) has them ignored"
+
+# Frozen: the released top, with only the ECO's own cells and wires added. The fillers taken out under the new
+# cells need no entry, since the check does not count fill as placement.
+[frozen]
+start = "build/cfa/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

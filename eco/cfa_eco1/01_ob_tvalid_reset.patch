@@ -22,8 +22,8 @@
    end
  
    // Output register
-+  // Drop valid at the first edge that samples the port reset, two edges ahead of the egress copy, because the
-+  // stream must not offer a beat while rst_n is low. A beat that is still buffered then is lost with the reset.
++  // Drop valid at the first edge that samples the port reset, two edges ahead of the egress copy, so that no beat
++  // is offered through a reset. A beat that is still buffered then is lost with the reset.
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
 +    if (!rst_n || !port_rst_n) begin

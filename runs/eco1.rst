@@ -1,0 +1,114 @@
+ECO 1 on the routed top: ob_tvalid reset from the pin (e1, r5)
+================================================================
+
+Release 1.1 resets ``ob_tvalid`` from the ``rst_n`` pin at R1 as well as from the egress's reset copy at R3. The
+change is one AND gate in front of the register's D pin, whose second input is ``rst_n`` carried across the die. It
+is made by ``make cfa_eco1-final`` on release 1.0's final top (``build/cfa/6_final.odb``), with the slice unchanged.
+Trial e1 ran the stage scripts by hand on a copy of release run r3's build. The release run r5 ran them by make
+from an empty build.
+
+What the stage does
+-------------------
+
+``flow/eco1/edit.tcl`` finds the register by following ``ob_tvalid`` back from its port through buffers and
+inverters (``ob_tvalid$_SDFFE_PN0P_``, an SDFHx1) and the ``rst_n`` net at its pin, which drives only the port
+buffer. It adds the gate beside the register and a repeater chain from the pin, one repeater beside the port buffer
+and one every 90 um along the line to the gate. Each new cell goes into the run of abutting fillers nearest its aim,
+on a legal site of a row within 12 rows, and only the fillers under it are taken out. No cell of release 1.0 moves
+and no clock net is touched. The route stage makes the same edits inside an incremental global route, destroys the
+wires of the two changed nets, and routes in detail. The finish fills the open sites with new fillers, writes the
+database, DEF, netlist and GDS, and extracts.
+
+.. list-table:: New cells (e1)
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Place (um)
+     - Aim (um)
+   * - ``eco1_reset_repeater_0``
+     - BUFx12f_ASAP7_75t_SL
+     - 0.108, 63.720
+     - 0.5, 64.0
+   * - ``eco1_reset_repeater_1``
+     - BUFx12f_ASAP7_75t_SL
+     - 77.004, 75.600
+     - 77.5, 75.4
+   * - ``eco1_reset_repeater_2``
+     - BUFx12f_ASAP7_75t_SL
+     - 153.036, 87.480
+     - 154.5, 86.9
+   * - ``eco1_reset_repeater_3``
+     - BUFx12f_ASAP7_75t_SL
+     - 228.960, 98.280
+     - 231.6, 98.3
+   * - ``eco1_tvalid_reset``
+     - AND2x2_ASAP7_75t_SL
+     - 308.556, 109.620
+     - 308.7, 109.0
+
+The stage took out 39 fillers and routed 7 nets: ``rst_n`` (the pin's net, now with two loads), ``_09314_`` (the
+register's old next state, now the gate's A input), ``eco1_tvalid_next`` and the four repeater nets.
+
+Judging the path at placement
+-----------------------------
+
+The first placement tapped the port buffer's output and used six LVT BUFx8 repeaters 65 um apart. Its path report on
+placement parasitics read -81.8 ps at SS:
+
+::
+
+   468.0  975.1 v input external delay
+    54.1 1030.4 v port_buffer_15812028/Y (BUFx2_ASAP7_75t_L)        slew 117.7, 23.8 fF
+    60.7 1091.7 v eco1_reset_repeater_0/Y (BUFx8_ASAP7_75t_L)
+   ...
+    28.1 1396.0 v eco1_tvalid_reset/Y (AND2x2_ASAP7_75t_L)
+                1314.2   data required time
+                 -81.8   slack (VIOLATED)
+
+The launch counts from the mean clock arrival (late, 507.1 ps at the reference register), and the register's own
+clock arrives at 424.7 ps early-derated, so the clocks alone take 82 ps of the 937 ps before the 468 ps input budget,
+28 ps of uncertainty and 19.5 ps of setup. That leaves about 340 ps from the pin to D. The port buffer is a BUFx2 that
+also drives the 114 um net to ``rst_n_q``, and its 118 ps slew slowed the first repeater. The second placement starts
+at the pin beside the port buffer and uses four SLVT BUFx12f 90 um apart with an SLVT AND2x2, and read +103.7 ps at SS.
+That is the stage as committed.
+
+Result
+------
+
+.. list-table:: The new path, rst_n pin to ob_tvalid's D (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - first placement (BUFx2 tap, six LVT BUFx8)
+     - -81.8
+     - not read
+     - not read
+     - not read
+   * - e1 placement
+     - +103.7
+     - +132.3
+     - +195.3
+     - +94.8
+   * - e1 routed and extracted
+     - +156.1
+     - +115.5
+     - +247.9
+     - +78.3
+
+The detailed route read 59 violations after its first iteration, 1 after the second and 0 after the third, in 15
+minutes with 8 threads (no DRT-1231). The design's worst slacks are the release's: +14.1 ps setup at SS and +3.6 ps
+hold at FF in func, +2,514.5 ps and +4.2 ps in shift. The ECO adds 5 of the top's 51,533 cells, and 28 of them are
+now SLVT. The routed picture does not change visibly, so the README keeps release run r3's.
+
+Sign-off of trial e1
+--------------------
+
+``signoff run signoff/cfa_eco1.toml`` on e1 passed every check that it had reached by the time of writing except
+frozen, which failed only on its ``except`` list: the check does not count fill as placement, so the 39 fillers taken
+out under the new cells matched no change. The list was removed. equiv proved the ECO's netlist against the patched
+RTL's synthesis, and gatesim passed every bench run on both netlists from three random starts and from all ones.
