@@ -39,10 +39,8 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.sha | $(ECO1_SRC)/patched
 
 # Stages on the released top: the new cells placed and the new path timed, the incremental route, then fill, GDS,
 # netlist and parasitics. Each restarts when the content of its scripts or of the released top changes.
-ECO1_INPUTS := $(cfa_DIR)/6_final.sha flow/eco1/edit.tcl $(LIB_FILES) $(cfa_SETUP)
-
-$(ECO1_DIR)/1_place.sha: FORCE
-	$(call write_stamp,$@,$(ECO1_INPUTS) flow/eco1/place.tcl,)
+$(ECO1_DIR)/1_place.sha: $(cfa_DIR)/6_final.sha FORCE
+	$(call write_stamp,$@,$< flow/eco1/edit.tcl flow/eco1/place.tcl $(LIB_FILES) $(cfa_SETUP),)
 
 $(ECO1_DIR)/1_place.odb: $(ECO1_DIR)/1_place.sha | $(cfa_DIR)/6_final.odb
 	@mkdir -p $(ECO1_DIR)/logs
@@ -57,7 +55,7 @@ $(ECO1_DIR)/2_route.odb: $(ECO1_DIR)/2_route.sha | $(ECO1_DIR)/1_place.odb
 	BLOCK=cfa $(OPENROAD) flow/eco1/route.tcl 2>&1 | tee $(ECO1_DIR)/logs/route.log
 
 $(ECO1_DIR)/6_final.sha: $(ECO1_DIR)/2_route.sha FORCE
-	$(call write_stamp,$@,$< flow/eco1/finish.tcl flow/stages/check_gds.py constraints/cfa.shift.sdc $(BUILD)/cfa_slice/6_final.gds,)
+	$(call write_stamp,$@,$< flow/eco1/finish.tcl flow/stages/check_gds.py constraints/cfa.shift.sdc,)
 
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/6_final.sha | $(ECO1_DIR)/2_route.odb
 	@echo "stage: cfa_eco1 finish"
