@@ -58,3 +58,28 @@ reason = "bits 59 to 55 of every lane belong to no lane format, and the interfac
 [frozen]
 start = "build/cfa/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# The ECO's own targets on the frozen figures
+# One AND gate in front of ob_tvalid's D and one repeater for every 90 um of the 354 um from the rst_n pin
+[[goal]]
+figure = "cells_added"
+max = 5
+
+# No cell of release 1.0 moves, is resized or is taken out (fill aside)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The seven nets whose pins the ECO changes, and at most three neighbours that the detailed router may move to clear
+# its violations (one in trial e1)
+[[goal]]
+figure = "nets_rerouted"
+max = 10
