@@ -56,8 +56,9 @@ abstract or timing model, or on the typical-only Liberty of the SRAM macros, is 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels from their final databases into ``build/handoff``, one folder for
-each level, and a file ``MANIFEST`` that names the commit (``git rev-parse HEAD``), whether the working tree was
+``make handoff`` writes the views of release 1.1 into ``build/handoff/1.1``, and ``make handoff-1.0`` those of
+release 1.0 into ``build/handoff/1.0``. Each has one folder for each level and a file ``MANIFEST`` that names the
+release, the folder of the top's final files, the commit (``git rev-parse HEAD``), whether the working tree was
 clean, the runs given in ``HANDOFF_RUN``, and the size and SHA-256 digest of every view and of every input that it
 was made from. The target fails when one of its inputs is missing and never starts a flow run of its own.
 
@@ -70,7 +71,8 @@ was made from. The target fails when one of its inputs is missing and never star
      - Made from
    * - layout
      - ``cfa.gds``, ``cfa_slice.gds``
-     - each level's final GDS. The top's GDS contains the slice's.
+     - each level's final GDS. The top's GDS contains the slice's. In release 1.1 the top's files come from the
+       ECO's final database (``build/cfa_eco1``) and the slice's are those of release 1.0.
    * - abstract
      - ``cfa.lef``, ``cfa_slice.lef``
      - the top's final database, written with every used layer blocked, and the slice's final views
@@ -163,6 +165,11 @@ length, together with the reset edges of each level, and the interface descripti
 what you see at the ports around reset. Take the figure from the specification of the release that you integrate,
 because the reset distribution is being changed. After reset the block runs a clearing drain and raises
 ``pt_tready`` only when it ends, at the edge that the interface description gives.
+
+In release 1.1 ``ob_tvalid`` is low after the first edge that samples ``rst_n`` low (R1), from any start state, and
+stays low until the first output of a batch accepted after the reset. A beat on offer before R1 is transferred at R1
+if ``ob_tready`` is high there. A sink that shares ``rst_n`` is in reset at R1 and should discard that beat. In
+release 1.0 ``ob_tvalid`` was low only from R3, so a sink had to ignore beats up to R3 after power-up.
 
 Ports and budgets
 =================
@@ -856,17 +863,20 @@ what stays open or thin at hand-off, each with its figure.
        query after the modes are read over each other, and path enumeration found no violating path.
      - s18e, r1, r3
    * - point latency
-     - confirmed by a proof, not by the testbench, because the top's own assertions see the station and not the
-       slice's input register
-     - latency proof
+     - in release 1.1 every bench run asserts each lane's valid bit and coordinates at the station exactly 4 cycles
+       after the ingress register, and the slice asserts its input register's valid bit one cycle after its port. The
+       coordinates at the slice's input register and the wire from the station to the slice pins are covered by the
+       latency proof alone.
+     - bench, latency proof
    * - mutants
      - five slice mutants are killed only by the slice testbench, because the top always drains a label's beats in
        order. One top mutant (a lost reset of ``u_slice1``'s ``clear_valid_q``) survives with no proof.
      - bench
    * - ``ob_tvalid`` after reset
-     - low from reset edge R3, not R1, so a sink must ignore beats up to R3 after power-up (the specification,
-       section Reset)
-     - RTL
+     - fixed in release 1.1, low from R1. In release 1.0 it is low from R3, so a sink must ignore beats up to R3
+       after power-up. In 1.1 a beat transferred at R1 counts as sent, while a sink on the same reset discards it
+       (the specification, section Reset).
+     - bench ``reset``, ``reset_random``
    * - size
      - the top's own logic maps to 48,773 cells and 7,104 flip-flops at synthesis against the requirements' estimates
        of 17,000 and 4,500. The planned count is 49,000.

@@ -1,6 +1,43 @@
-============================
-Olallieberry-CFA release 1.0
-============================
+==============================
+Olallieberry-CFA release notes
+==============================
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional ECO on its routed top. ``ob_tvalid`` is now reset from the ``rst_n``
+pin at the first edge that samples it low (R1), so the obstacle stream never offers a beat through a reset, as
+AXI4-Stream asks. A beat on offer before R1 is transferred at R1 if ``ob_tready`` is high there, and lost otherwise.
+Every bench run also asserts each lane's valid bit and coordinates at its slice's station exactly 4 cycles after the
+ingress register. The slice, the ports, the pins, the outline, the placement of every cell of 1.0 and the clock tree
+are unchanged.
+
+.. list-table:: What release 1.1 changes
+   :header-rows: 1
+
+   * - Part
+     - Change
+   * - RTL
+     - ``eco/cfa_eco1/01_ob_tvalid_reset.patch`` (``ob_tvalid`` reset from the pin) and
+       ``eco/cfa_eco1/02_point_latency_assertion.patch`` (the station assertion, no logic). ``rtl/`` holds 1.0's RTL.
+   * - tests
+     - ``eco/cfa_eco1/03_tests.patch``: the bench checks ``ob_tvalid`` low and known from R1 in every reset until a new
+       batch's output, the four-state run checks it from R1, and the reset case has resets with ``ob_tready`` low only
+       at R1
+   * - layout
+     - ``flow/eco1/``: an AND2 in front of the register's D and four repeaters from the pin, placed in fill by query,
+       routed incrementally, filled, streamed and extracted by ``make cfa_eco1-final``
+   * - sign-off
+     - ``signoff/cfa_eco1.toml`` with the locked limits, the patched copy's design, bench and synthesis, a frozen
+       table on 1.0's final top and goals on the frozen figures
+   * - hand-off
+     - ``make handoff`` writes 1.1 into ``build/handoff/1.1`` with the ECO's top and 1.0's slice, and
+       ``make handoff-1.0`` writes 1.0 into ``build/handoff/1.0``
+
+RELEASE11_RUN
+
+Release 1.0
+===========
 
 Release 1.0 delivers Olallieberry-CFA as one hard block, ``cfa``, of 346.68 × 173.34 um with four copies of the
 hardened slice ``cfa_slice`` (169.128 × 61.56 um), in ASAP7 at 0.937 ns (1.067 GHz) and at 5.0 ns in scan shift.
@@ -8,7 +45,7 @@ Both levels are signed off: the release run r3 gave ``SIGNOFF PASS cfa_slice`` a
 check of the project's own passed.
 
 Contents
-========
+--------
 
 .. list-table:: What the release contains
    :header-rows: 1
@@ -35,14 +72,14 @@ Contents
    * - run records, layout pictures and report excerpts
      - ``runs/``
 
-``make handoff`` writes the views for chip integration into ``build/handoff``: both levels' GDS, LEF, Liberty at
+``make handoff-1.0`` writes the views of release 1.0 into ``build/handoff/1.0``: both levels' GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, the edge pin order for the DMA and the NoC bridge,
 and a ``MANIFEST`` with the commit and the digest of every file. The integration notes describe each view, the
 clock, the reset, the port budgets, the pin order, the power and the routing layers. The bus plan lists every
 inter-level bus with its stations, layers, routes and the worst slack of each segment from flat extracted timing.
 
-Release run
-===========
+Release run of 1.0
+------------------
 
 You can repeat the release run from a clean checkout with an empty ``build/``:
 
@@ -102,8 +139,8 @@ with a clean tree.
 
 The power and the macros' timing rest on the SRAM macros' typical-only Liberty and are estimates.
 
-Open items
-==========
+Open items of 1.0
+-----------------
 
 Nothing is open against a limit. The items that stay thin or open at hand-off are listed with their figures in the
 integration notes, section Open items, and in the README. The main ones are the top's hold slack at FF (+3.6 ps),

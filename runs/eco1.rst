@@ -112,3 +112,38 @@ Sign-off of trial e1
 frozen, which failed only on its ``except`` list: the check does not count fill as placement, so the 39 fillers taken
 out under the new cells matched no change. The list was removed. equiv proved the ECO's netlist against the patched
 RTL's synthesis, and gatesim passed every bench run on both netlists from three random starts and from all ones.
+
+Tests seen to fail
+------------------
+
+The test patch (``eco/cfa_eco1/03_tests.patch``) was applied alone to a copy of the sources, on the RTL of release
+1.0, and the bench and the four-state run were run with ``signoff run signoff/cfa_eco1.toml --only design,bench`` and
+the copy's ``tests/four_state/run.tcl``:
+
+::
+
+   FAIL bench 13 of 15 items passed
+   BENCH FAIL: reset: ob_tvalid is 1 after reset edge R1 at cycle 2861
+   BENCH FAIL: reset_random: ob_tvalid is 1 after reset edge R1 at cycle 1411
+   ERROR: edge 1: ob_tvalid is x after reset edge R1
+   ERROR: edge 2: ob_tvalid is x after reset edge R2
+   four_state: FAIL 2 error lines in the simulation
+
+The other ten bench runs pass there, because only ``clear`` resets in mid-run among them and it has no beat on offer
+at R1. With the RTL patch as well, all 12 runs and the four-state run pass. The later checks of the bench (no beat
+after R1, ``ob_tvalid`` low until a new batch's output) were never seen failing on a design, because the check at R1
+trips first on the 1.0 RTL.
+
+The latency assertion (``eco/cfa_eco1/02_point_latency_assertion.patch``) was run on a scratch copy of the patched
+sources with one more register on lane 2 between the front and ``u_station2``:
+
+::
+
+   FAIL bench 0 of 12
+   %Error: cfa.sv:507: Assertion failed in cfa_tb.dut.g_point_check[2]: station 2: point 0 x 0000 y 0000 z 0000,
+   expected 1 x 135e y ecd5 z 0009 from the ingress register
+
+With only x, y and z delayed there, all 12 runs fail on the same assertion, which no other assertion sees. Without
+the new assertion, that copy fails only at the output compare (``output beat 0 ... differs at cycle 1456``). A
+register added between ``u_station<k>`` and the slice's ``pt_`` pins still passes every bench run, and only the
+latency proof finds it. The patch leaves the synthesized netlist byte for byte as it was.

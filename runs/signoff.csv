@@ -14,6 +14,21 @@ cfa,setup_slack_ns,0.014121
 cfa,synth_cells,49160
 cfa,timed_endpoints,33760
 cfa,wire_length_um,559578
+cfa_eco1,bench_cycles,18021
+cfa_eco1,bench_drain_cycles,668
+cfa_eco1,bench_points_per_kcycle,4000
+cfa_eco1,cell_area_um2,7472.99
+cfa_eco1,core_area_um2,60093.5
+cfa_eco1,die_area_um2,60093.5
+cfa_eco1,excepted_endpoints,0
+cfa_eco1,exceptions,2
+cfa_eco1,hold_slack_ns,0.003624
+cfa_eco1,period_ns,0.937
+cfa_eco1,power_mw,115.763
+cfa_eco1,setup_slack_ns,0.014107
+cfa_eco1,synth_cells,48578
+cfa_eco1,timed_endpoints,33760
+cfa_eco1,wire_length_um,559938
 cfa_slice,bench_cycles,18021
 cfa_slice,bench_drain_cycles,668
 cfa_slice,bench_points_per_kcycle,4000

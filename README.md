@@ -8,9 +8,42 @@ on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns
 
 ![Routed top](runs/cfa_route.png)
 
-The picture is the routed top of the release run r3: the four slices in the die's corners (dark red, drawn as blocks),
-the band of top logic between their rows, and at the band's east end the record store's ten macros in two rows with the
-egress beside the east edge.
+The picture is the routed top of release 1.0's release run r3: the four slices in the die's corners (dark red, drawn
+as blocks), the band of top logic between their rows, and at the band's east end the record store's ten macros in
+two rows with the egress beside the east edge. Release 1.1's ECO adds five cells and does not change it visibly.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO on its routed top. `ob_tvalid` is reset from the `rst_n` pin at
+the first reset edge (R1), so the obstacle stream offers no beat through a reset, and every bench run asserts each
+lane's point at its slice's station exactly 4 cycles after the ingress register. `rtl/` and the flow hold release
+1.0 as released, so `make` rebuilds its databases. The RTL and test changes are patches in `eco/cfa_eco1/`, which
+`make cfa_eco1-src` applies to a copy in `build/cfa_eco1/src`. The ECO stage (`flow/eco1/`) finds the register and
+the pin by query, places an AND2 and four repeaters in free sites, moves no cell of 1.0, leaves the clock tree as it
+is, routes incrementally, fills, extracts and writes the GDS, netlist and SPEF. It is signed off by
+`signoff/cfa_eco1.toml`, which includes the locked limits and holds the layout to 1.0's final top in its `[frozen]`
+table. The release notes are `doc/release_notes.rst` and the run record `runs/eco1.rst`.
+
+RELEASE11_STATE
+
+RELEASE11_TABLE
+
+### Open items of 1.1
+
+- The new path has +156.1 ps of setup at SS (trial e1), but a beat transferred at R1 counts as sent while a sink
+  that shares `rst_n` is already in reset at R1 and discards it (`doc/design_review.rst`, row E1-8). No RTL change
+  can remove that cycle, and the specification says so.
+- The slice's assertion checks only the valid bit at its input register, so the coordinates are asserted in every
+  bench run up to the station, and the wire from the station to the slice pins is covered by the latency proof
+  alone.
+- The bench's later reset checks (no beat after R1, `ob_tvalid` low until a new batch's output) were never seen
+  failing on a design, because the check at R1 trips first on the 1.0 RTL.
+- `duplicates` lists the ECO's finish script against 1.0's finish stage (GDS and extraction commands) and its
+  route script against 1.0's ECO stage (the second session after DRT-1231), since 1.0's stages stay as released, and
+  two runs of six lines that the ECO's own placement, route and finish scripts share.
+- Every open item of 1.0 below stands, except the point latency and `ob_tvalid` items, which 1.1 answers.
+
+## Release 1.0
 
 **Release 1.0 is signed off.** Its release run r3 (`runs/top_closure.rst`) built both levels from an empty
 `build/` in a clean checkout with one `make -j2 signoff THREADS=8` (3 h 29 min) and then `make handoff`. It ended
@@ -76,7 +109,9 @@ The test command is `bash .ci/run`. It runs the reference model's self-test; `si
 lock,design,bench,coverage,mutants` on the top and on the slice (whose bench adds the slice's own bench); the
 proofs (`tclsh formal/run.tcl`); the slice's flow through global placement and the top's floorplan (`make ci`); the floorplan and scan target check (`make check-targets`);
 `signoff run --early` on the placed slice and on the top's synthesized netlist; and the four-state reset
-simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
+simulation (`make check-four-state`). For release 1.1 it also makes the patched copy and runs `signoff run --only
+lock,design,bench,coverage,mutants` on `signoff/cfa_eco1.toml`, the copy's four-state run and `signoff run --early`
+on the copy's synthesized netlist. It ends with a line `N passed, N failed`.
 
 ## Build
 
@@ -89,14 +124,17 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 | `make cfa_slice-views_grt`, `make cfa_slice-views_final` | the slice's LEF abstract, Liberty for SS, TT and FF and the mean clock insertion of its flip-flops, one corner a session, on its global routes or once extracted |
 | `make cfa-final` | top to GDS on the routed slice's views (`SLICE_VIEWS=views` builds on the placed slice's) |
 | `make check-flat`, `make check-clock` | flat timing of every top-slice bus segment, and clock skew and insertion across both levels |
-| `make -j2 signoff` | both levels to GDS, `signoff` on each and every own check; with `-j2` the slice's sign-off runs beside the top's build |
+| `make -j2 signoff` | both levels of 1.0 and the ECO of 1.1 to GDS, `signoff` on all three and every own check of both releases; with `-j2` the slice's sign-off runs beside the top's build |
+| `make cfa_eco1-src`, `make cfa_eco1-synth` | the patched copy of the sources, and its synthesis (the netlist that equivalence holds the ECO to) |
+| `make cfa_eco1-place`, `make cfa_eco1-route`, `make cfa_eco1-final` | the ECO on 1.0's final top: new cells placed and the new path timed, incremental route, fill, GDS, netlist and SPEF in `build/cfa_eco1` |
+| `make cfa_eco1-own-checks` | check-flat, check-clock, check-scan and the four-state run on the ECO, results in `build/cfa_eco1/own_checks.log` |
 | `make cfa-place` | top synthesized with the slice as a black box, floorplanned and placed on the slice's views |
 | `make ci`, `make check-targets` | the CI part of the flow and the target check |
 | `make check-four-state` | Icarus run from an all-unknown start: no unknown control output after reset |
 | `make check-scan` | shift through all 4 slice chains and the top's 12 chains on the placed netlists |
 | `python3 tests/gen_cases.py` | the bench's cases, from the reference model |
 | `make cfa-grt-parasitics` | the top's netlist and global-route parasitics, for check-clock before detailed routing (`FLAT_TOP_NETLIST`, `FLAT_TOP_SPEF`) |
-| `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC, the edge pin order and a manifest in `build/handoff` |
+| `make handoff`, `make handoff-1.0` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC, the edge pin order and a manifest, for release 1.1 in `build/handoff/1.1` (the ECO's top) or for 1.0 in `build/handoff/1.0` |
 | `make edge-pins`, `make bus-plan-tables` | the edge pin order from the top's database, and the bus plan's slack tables from check-flat's report |
 | `tclsh formal/run.tcl` | the proofs of the latency bounds and of the equivalent mutants (sby with z3) |
 
@@ -106,7 +144,8 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `cfa_pkg.sv` holds sizes and formats |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; `cfa_pkg.sv` holds sizes and formats |
+| `eco/` | release 1.1's patches of the RTL and tests, applied to a copy by make |
 | `tb/` | the top-level testbench, the slice's own bench and the project's models of the two SRAM macros |
 | `tests/` | the case generator and the generated cases |
 | `model/` | the Python reference model and its self-test |
@@ -117,7 +156,7 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
 | `doc/` | specification, interface, bus plan, integration notes, review table |
 | `runs/` | the table of runs, their records, pictures and report excerpts |
 
-## Open items
+## Open items of 1.0
 
 - Thin margins in r3: the top's hold slack at FF is +3.6 ps and the slice's +4.5 ps, the slice's static IR drop is
   0.98% of its 1%, and the top's worst slew is 0.301 ns of 0.32 ns.
@@ -135,12 +174,12 @@ simulation (`make check-four-state`). It ends with a line `N passed, N failed`.
   use it (`runs/top_closure.rst`).
 - Point latency is confirmed by the proof `formal/cfa_latency`, not by the bench: sign-off's design check rejects a
   bench that reaches inside the design, and the top's own assertions see the station, not the slice's input
-  register.
+  register. Release 1.1 asserts the point from the ingress register to the station in every bench run.
 - Five slice mutants are killed only by the slice bench (`[[extra_bench]]`), because the top always drains a label's
   beats in order. A top mutant that drops the reset of `u_slice1`'s `clear_valid_q` survives with no proof; it only
   writes empty words during the slice's reset, which the clearing drain writes again.
 - `ob_tvalid` is low from reset edge R3, not R1, so a sink must ignore beats up to R3 after power-up (AXI4-Stream
-  asks for TVALID low during reset; `doc/spec.rst`, section Reset).
+  asks for TVALID low during reset). Release 1.1 resets it at R1.
 - The top's own logic maps to 48,773 cells at synthesis and 7,104 flip-flops, against the requirements' estimates of
   17,000 and 4,500; the planned count is 49,000 (`doc/spec.rst`, section Sizes and budgets).
 - The configuration bus (`cfg_bound`) has no station. It is written at least one cycle before a batch's first point
