@@ -691,9 +691,23 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - slice 1 after detailed route, 0 after the ECO
      - 16,363 slice cells
      - `top_closure.rst`
+   * - e1
+     - 2922860 to eb23105, ECO 1 stages by hand on a copy of r3's build
+     - cfa_eco1
+     - ECO 1 on r3's final top: placed (+103.7 ps on the new path at placement; a first placement from the port
+       buffer with six LVT BUFx8 read -81.8 ps), routed incrementally and finished; ``signoff run --record``: SIGNOFF
+       PASS cfa_eco1 (30 passed), frozen figures 5 cells added, 0 moved, 8 nets rerouted
+     - top +14.1; new path +156.1
+     - 0.0
+     - +3.6 (FF); new path +78.3 (FF)
+     - 0
+     - 0 after 3 iterations of the incremental route
+     - 51,533 top cells
+     - `eco1.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.
 
 `signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` and ``signoff run signoff/cfa.toml
---record`` on the databases of the release run r3, and the record check compares later runs with it.
+--record`` on the databases of the release run r3, and by ``signoff run signoff/cfa_eco1.toml --record`` on trial e1's
+ECO database, and the record check compares later runs with it.
