@@ -151,7 +151,7 @@ on the copy's synthesized netlist. It ends with a line `N passed, N failed`.
 | `model/` | the Python reference model and its self-test |
 | `formal/` | proofs (sby) of the latency bounds and of two equivalent mutants |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library, stage scripts (ECO included), each level's setup, floorplan, grid and clock scripts, flat checks and hand-off scripts |
+| `flow/` | the Tcl flow library, stage scripts (ECO included), each level's setup, floorplan, grid and clock scripts, flat checks and hand-off scripts; `flow/eco1/` holds release 1.1's ECO stages and their checks |
 | `signoff/` | sign-off configurations and limits, and the list of open items |
 | `doc/` | specification, interface, bus plan, integration notes, review table |
 | `runs/` | the table of runs, their records, pictures and report excerpts |
