@@ -147,3 +147,35 @@ With only x, y and z delayed there, all 12 runs fail on the same assertion, whic
 the new assertion, that copy fails only at the output compare (``output beat 0 ... differs at cycle 1456``). A
 register added between ``u_station<k>`` and the slice's ``pt_`` pins still passes every bench run, and only the
 latency proof finds it. The patch leaves the synthesized netlist byte for byte as it was.
+
+DRC on more windows
+-------------------
+
+The drc check of a sign-off run takes a draw of 10 um windows, 126 of the top's 630 and 36 of the slice's 119. The
+ECO's final GDS and the slice's final GDS were each checked with four more draws, ``signoff run CONFIG --only drc
+--seed N`` for N = 1 to 4, each with its own ``--out``. The ECO's runs read trial e1's GDS, whose SHA-256 begins
+c2b18857. Distinct windows were counted by the bounding box of each window file's device layers, which is the same
+for the same window in two runs (36 and 126 distinct boxes in every single run).
+
+.. list-table:: DRC draws
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Windows checked
+     - Distinct windows
+     - Found
+   * - ``cfa_eco1`` (top with the ECO)
+     - the sign-off run of e1 and seeds 1 to 4
+     - 5 × 126 = 630
+     - 237 of 630
+     - no violation. 61,941 to 63,870 markers a run in the 17 rules (18 in seed 1) that stock blocks break too,
+       which the check does not judge
+   * - ``cfa_slice``
+     - the sign-off run of r3 and seeds 1 to 4
+     - 5 × 36 = 180
+     - 71 of 119
+     - no violation. 9,484 to 11,039 markers a run in 13 stock rules
+
+The draws overlap more than independent uniform draws would, which give about 423 and 99 distinct windows. A window
+file with no device shapes would count once however often it was drawn.
