@@ -8,6 +8,15 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
+Release 1.1 is signed off. It is release 1.0 with one functional ECO on the routed top, which resets ``ob_tvalid``
+from the ``rst_n`` pin at R1 (section Reset) and adds an AND gate and four repeaters across the band. The ports, the
+pins and their order, the outline, the placement of every cell of release 1.0, the clock tree and the slice are
+unchanged, as the ECO's frozen check shows. Its release run r5 gave ``SIGNOFF PASS cfa_eco1`` (30 checks
+passed) besides ``SIGNOFF PASS cfa_slice`` (28) and ``SIGNOFF PASS cfa`` (29) for the rebuilt release 1.0, and the own
+checks of both releases passed. The ECO's top has +14.1 ps of setup at SS and +3.6 ps of hold at FF, as release 1.0,
+and the new path from ``rst_n`` has +156.1 ps of setup at SS. Every other figure below is release 1.0's, which the
+ECO does not change unless a row says so.
+
 Release 1.0 is signed off. Its release run r3 built both levels from an empty build in one ``make -j2 signoff``
 and gave ``SIGNOFF PASS cfa_slice`` (28 checks passed) and ``SIGNOFF PASS cfa`` (29 checks passed), and every
 check of the project's own passed: the floorplan and scan targets, the four-state reset simulation, the scan shift

@@ -34,7 +34,65 @@ are unchanged.
      - ``make handoff`` writes 1.1 into ``build/handoff/1.1`` with the ECO's top and 1.0's slice, and
        ``make handoff-1.0`` writes 1.0 into ``build/handoff/1.0``
 
-RELEASE11_RUN
+Release run of 1.1
+------------------
+
+You can repeat the release run from a clean checkout with an empty ``build/``:
+
+::
+
+   make -j2 signoff THREADS=8
+   make handoff THREADS=8
+
+``make signoff`` builds release 1.0's two levels, signs them off and runs their own checks, then makes the patched
+copy, synthesizes it, runs the ECO on 1.0's final top, signs it off and runs its own checks. Run r5 did this in
+4 h 17 min (21:34 to 01:51). Its release 1.0 databases equal run r3's. It started at commit bc6533e and its checkout moved to a18b1e2
+during the slice's detailed route, a change of documents, run records, the ECO's goals and ``runs/signoff.csv``
+only, none of which a build stage reads.
+
+.. list-table:: Results of the release run r5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/cfa_slice.toml``
+     - ``SIGNOFF PASS cfa_slice: 28 passed``
+   * - ``signoff run signoff/cfa.toml``
+     - ``SIGNOFF PASS cfa: 29 passed``
+   * - ``signoff run signoff/cfa_eco1.toml``
+     - ``SIGNOFF PASS cfa_eco1: 30 passed``
+   * - own checks of 1.0 (check-targets, check-four-state, check-scan, check-flat, check-clock)
+     - pass
+   * - own checks of 1.1 (four-state run of the patched copy, check-scan, check-flat and check-clock on the ECO)
+     - pass
+   * - ``make handoff`` (release 1.1)
+     - pass, manifest of commit a18b1e2 with a clean tree
+
+.. list-table:: Figures of release 1.1's top (run r5)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - new path from ``rst_n`` to ``ob_tvalid``, setup at SS and hold at FF (ps)
+     - +156.1, +78.3
+   * - worst setup slack at SS and hold slack at FF (ps)
+     - +14.1, +3.6
+   * - cells added, moved, resized, removed, nets rerouted
+     - 5, 0, 0, 0, 8
+   * - cells as routed, SLVT cells
+     - 51,533, 28
+   * - power at TT (mW), static IR drop, estimates
+     - 115.8, 1.81%
+
+The ECO's final GDS and the slice's were also checked on four more draws of drc windows, without a violation. The
+ECO's record (``runs/eco1.rst``) gives the counts.
+
+Open items of 1.1
+-----------------
+
+A beat transferred at R1 counts as sent, while a sink that shares ``rst_n`` discards it. The slice asserts only the
+valid bit at its input register, so the coordinates there and the wire from the station to the slice pins rest on
+the latency proof. The open items of 1.0 below stand otherwise.
 
 Release 1.0
 ===========

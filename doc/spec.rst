@@ -1230,7 +1230,9 @@ beat on offer at R1 and transfers under way on both streams. The slice bench sta
 top's bench runs start from zeros in RTL, and the four-state run (``make check-four-state`` for release 1.0,
 ``make cfa_eco1-check-four-state`` for 1.1) starts from all-unknown values with idle inputs and checks ``ob_tvalid``
 low and known from R1. The sign-off's gate-level simulation runs every bench run, ``reset`` and ``reset_random``
-included, on the synthesized and on the final netlist, from three random start states and from all ones.
+included, on the synthesized and on the final netlist, from three random start states and from all ones. For
+release 1.1 it passed on the patched copy's synthesis and the ECO's final netlist in trial e1 and in the release run
+r5.
 
 Equivalent mutants
 ------------------

@@ -704,6 +704,19 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 after 3 iterations of the incremental route
      - 51,533 top cells
      - `eco1.rst`
+   * - r5 (release run)
+     - bc6533e, checkout moved to a18b1e2 during the slice's route
+     - all three
+     - one ``make -j2 signoff THREADS=8`` from an empty build (4 h 17 min), then ``make handoff``: SIGNOFF PASS
+       cfa_slice (28), cfa (29) and cfa_eco1 (30); the own checks of 1.0 and 1.1 pass; 1.0's databases equal r3's
+       and the ECO's equals e1's
+     - slice +8.6; top +14.1; new path +156.1
+     - 0.0
+     - slice +4.5; top +3.6 (FF); new path +78.3 (FF)
+     - 0
+     - slice 0 after the ECO; top 0; ECO 0
+     - 16,363 slice cells, 51,533 top cells
+     - `eco1.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.

@@ -105,6 +105,38 @@ minutes with 8 threads (no DRT-1231). The design's worst slacks are the release'
 hold at FF in func, +2,514.5 ps and +4.2 ps in shift. The ECO adds 5 of the top's 51,533 cells, and 28 of them are
 now SLVT. The routed picture does not change visibly, so the README keeps release run r3's.
 
+Release run r5
+--------------
+
+Run r5 was one ``make -j2 signoff THREADS=8`` from an empty ``build/`` in a clean clone, started at commit bc6533e
+(21:34) and ended at 01:51 with ``signoff: all three sign-offs pass and every own check of both releases passes``.
+Its checkout moved to a18b1e2 at 22:27, during the slice's detailed route, for documents, records, the ECO's goals
+and ``runs/signoff.csv``, which no stage reads. A first start at d9dda21 lost its slice route to the kernel's
+out-of-memory killer (other runs shared the machine), and a second stopped at once because the ECO's placement stamp
+hashed the top's final stamp before the top was built. The stamp then got that stamp as a prerequisite (bc6533e).
+
+r5 rebuilt release 1.0 exactly: its slice route and its top's final database equal r3's byte for byte. Its ECO
+database equals trial e1's byte for byte. Its GDS has the same size as e1's and differs in 1,104 bytes from the header
+on, as the stream's dates do, so the drc draws below, which read e1's GDS, apply to r5's layout.
+
+::
+
+   SIGNOFF PASS cfa_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfa: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cfa_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   frozen pass: ports, pins, pin_order, outline, placement, clock_tree 0 changes
+   goals pass: cells_added 5 (at most 5), cells_moved 0, cells_resized 0, cells_removed 0, nets_rerouted 8 (at most 10)
+   levels pass: build/signoff/cfa_slice/report.json says PASS
+   cfa_eco1-check-four-state pass, cfa_eco1-check-scan pass, cfa_eco1-check-flat pass, cfa_eco1-check-clock pass
+
+The lock check is not applicable in the clone, which has no lock beside it. It passes in the project's checkout. The
+ECO's flat timing equals 1.0's within 6.3 ps on every segment (scan-in hold of ``u_slice0`` at SS, 137.7 to 144.0 ps). The least bus segment slacks stay +10.4 ps of setup (scan-in of ``u_slice3``) and +7.0 ps
+of hold (drain data of ``u_slice1`` at FF), and check-clock reads 82.8 ps of skew and 506.8 ps of insertion at SS.
+The mutant check passed with two control survivors of 1.0's RTL: ``u_slice1.reset_n_q`` stuck at 1 for
+``clear_valid_q``, without a proof as in 1.0, and ``u_drain_seq.active`` stuck at 1 in ``label_done``, which the
+project's proof ``formal/drain_seq_idle`` shows equivalent and which the check's own proof settled in e1 but not in
+r5.
+
 Sign-off of trial e1
 --------------------
 

@@ -24,9 +24,38 @@ is, routes incrementally, fills, extracts and writes the GDS, netlist and SPEF. 
 `signoff/cfa_eco1.toml`, which includes the locked limits and holds the layout to 1.0's final top in its `[frozen]`
 table. The release notes are `doc/release_notes.rst` and the run record `runs/eco1.rst`.
 
-RELEASE11_STATE
+**Release 1.1 is signed off.** Its release run r5 (`runs/eco1.rst`) built release 1.0 and the ECO from an empty
+`build/` in a clean clone with one `make -j2 signoff THREADS=8` and then `make handoff`. It ended
+`SIGNOFF PASS cfa_slice: 28 passed`, `SIGNOFF PASS cfa: 29 passed` and `SIGNOFF PASS cfa_eco1: 30 passed`,
+and the own checks of both releases passed (1.0: check-targets, check-four-state, check-scan, check-flat,
+check-clock; 1.1: the four-state run of the patched copy, check-scan, check-flat and check-clock on the ECO). Its
+release 1.0 databases equal release run r3's (the same routed top database, byte for byte). The run started at
+commit bc6533e, after a first start had stopped on a missing stamp, and its checkout moved to a18b1e2 during the
+slice's detailed route. That move changed only documents, run records, the ECO's goals and `runs/signoff.csv`, which
+no build stage reads. The lock check is not applicable in that clone, which has no lock beside it, and passes in the
+project's checkout.
 
-RELEASE11_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `ob_tvalid` in reset | low from R1 of every reset until a new batch's output, and known after R1 | low and known from R1 in every reset of all 12 bench runs (43 resets in `reset` and `reset_random`) and in the four-state run | r5 |
+| New path, `rst_n` pin to `ob_tvalid`'s D, in one cycle | not negative at SS (setup) and FF (hold) | setup +156.1 ps at SS (+103.7 at placement), hold +78.3 ps at FF | r5 |
+| ECO's frozen figures | 5 cells added at most; none moved, resized or removed; 10 nets rerouted at most | 5 added, 0 moved, 0 resized, 0 removed, 8 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged | r5 |
+| Equivalence and gate-level simulation | the ECO's netlist equals the patched RTL's synthesis | equiv passes; every bench run passes on both netlists from three random starts and all ones | r5 |
+| Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four slices: valid bit and x, y, z at each station 4 cycles after the ingress register in every bench run, the slice's input register one cycle later (valid bit), and the proof `formal/cfa_latency` | every bench run, proof |
+| Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion in every bench run, and the proof) | every bench run, proof |
+| Sustained input rate | 4,000 points per 1,000 cycles | 4,000 | r5, bench `+test=workload` |
+| End-of-batch marker to last output beat | at most 1,100 cycles | 668 | r5, bench `+test=workload` |
+| Top setup slack at SS | not negative | +14.1 ps | r5 (`cfa_eco1`) |
+| Top hold slack at SS and FF | not negative | +20.1 ps SS, +3.6 ps FF, both modes | r5 (`cfa_eco1`) |
+| Slice setup and hold | not negative | +8.6 ps SS, +21.4 ps SS and +4.5 ps FF hold | r5 |
+| Routing, DRC, LVS | no violation, no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels; drc clean on 630 windows of the ECO's top (237 distinct) and 180 of the slice (71 distinct) over five draws | r5, e1 |
+| Inter-level bus segments, flat extracted timing | not negative | every segment meets setup (least +10.4 ps, scan-in of `u_slice3`) and hold (least +7.0 ps, drain data of `u_slice1` at FF), as in r3 | r5 (`cfa_eco1-check-flat`) |
+| Clock skew across both levels, insertion delay | at most 100 ps, under 595 ps | 82.8 ps skew and 506.8 ps insertion at SS, as in r3 | r5 (`cfa_eco1-check-clock`) |
+| Static IR drop | 1% slice, 2% top | slice 0.98% at 23.0 mW, top 1.81% at 115.8 mW in all | r5 |
+| Slew at every pin, both modes | at most 0.32 ns | worst 0.301 ns | r5 |
+| Cells | slice at most 32,000, top at most 98,000 | slice 16,363, top 51,533 as routed | r5 |
+| Die outline, scan chains, SLVT share | as release 1.0 | unchanged by the ECO (frozen outline and pins; 28 SLVT cells of 51,533) | r5 |
+
 
 ### Open items of 1.1
 
@@ -41,6 +70,10 @@ RELEASE11_TABLE
 - `duplicates` lists the ECO's finish script against 1.0's finish stage (GDS and extraction commands) and its
   route script against 1.0's ECO stage (the second session after DRT-1231), since 1.0's stages stay as released, and
   two runs of six lines that the ECO's own placement, route and finish scripts share.
+- In r5's sign-off of `cfa_eco1` two control mutants of 1.0's RTL survive: `u_slice1.reset_n_q` stuck at 1 for
+  `clear_valid_q` (no proof, as in 1.0) and `u_drain_seq.active` stuck at 1 in `label_done`, which the project's proof
+  `formal/drain_seq_idle` shows equivalent and which the check's own proof settled in e1 but not in r5. The mutant bar
+  passes (control 90%).
 - Every open item of 1.0 below stands, except the point latency and `ob_tvalid` items, which 1.1 answers.
 
 ## Release 1.0
