@@ -144,9 +144,9 @@ You can repeat the release run from a clean checkout with an empty ``build/``:
 ::
 
    make -j2 signoff THREADS=8
-   make handoff THREADS=8
+   make handoff-1.0 THREADS=8
 
-Run r3 did this in 3 h 29 min for ``make signoff`` on this machine's 15 cores, and ``make handoff`` took 4 minutes.
+Run r3 did this, with ``make handoff`` as the target was then, in 3 h 29 min for ``make signoff`` on this machine's 15 cores, and ``make handoff`` took 4 minutes.
 It started at commit 924ebc8, and its checkout moved to d63f392 before any sign-off step, a change that removes
 only the two rows of ``signoff/pending`` (no build stage reads that file). The hand-off's manifest names d63f392
 with a clean tree.

@@ -30,7 +30,8 @@ table. The release notes are `doc/release_notes.rst` and the run record `runs/ec
 and the own checks of both releases passed (1.0: check-targets, check-four-state, check-scan, check-flat,
 check-clock; 1.1: the four-state run of the patched copy, check-scan, check-flat and check-clock on the ECO). Its
 release 1.0 databases equal release run r3's (the same routed top database, byte for byte). The run started at
-commit bc6533e, after a first start had stopped on a missing stamp, and its checkout moved to a18b1e2 during the
+commit bc6533e, after two earlier starts had stopped (one lost its slice route to the out-of-memory killer while
+other runs shared the machine, one stopped on a missing stamp), and its checkout moved to a18b1e2 during the
 slice's detailed route. That move changed only documents, run records, the ECO's goals and `runs/signoff.csv`, which
 no build stage reads. The lock check is not applicable in that clone, which has no lock beside it, and passes in the
 project's checkout.
