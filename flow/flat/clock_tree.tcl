@@ -30,8 +30,59 @@ foreach pin [get_pins -of_objects $clocked -filter "direction == input && is_clo
   dict set sink_pins [get_full_name $pin] $pin
 }
 
+# Tell whether a library cell is a tie cell: no inputs, and only constant outputs
+proc tie_cell {lib_cell} {
+  set outputs 0
+  foreach port [get_lib_pins -of_objects $lib_cell] {
+    switch -- [get_property $port direction] {
+      input {
+        return 0
+      }
+      output {
+        if {[$port function] ni {0 1}} {
+          return 0
+        }
+        incr outputs
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# Tell whether a cell is a spare: every input on a net driven by a tie cell, and every output open
+proc spare_cell {cell} {
+  set pins [dict create]
+  foreach pin [get_pins -of_objects $cell] {
+    dict set pins [get_property $pin lib_pin_name] $pin
+  }
+  foreach port [get_lib_pins -of_objects [get_lib_cells -of_objects $cell]] {
+    set name [get_property $port name]
+    set net [expr {[dict exists $pins $name] ? [[dict get $pins $name] net] : "NULL"}]
+    switch -- [get_property $port direction] {
+      input {
+        if {$net eq "NULL"} {
+          return 0
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+        if {[llength $drivers] != 1 || ![tie_cell [get_lib_cells -of_objects [get_cells -of_objects $drivers]]]} {
+          return 0
+        }
+      }
+      output {
+        if {$net ne "NULL"} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # Collect the late clock arrival of every sink, from the clk port
+# A spare flip-flop or clock gate has its clock tied low, so it is counted apart instead of failing for the
+# missing arrival.
 set sinks {}
+set spares {}
 dict for {name pin} $sink_pins {
   set cell [get_cells -of_objects $pin]
   set reference [get_property $cell ref_name]
@@ -44,11 +95,18 @@ dict for {name pin} $sink_pins {
   }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival in {INF -INF}} {
+    if {[spare_cell $cell]} {
+      lappend spares [list $name $kind]
+      continue
+    }
     error "clock: no clock arrival at $name ($reference)"
   }
   lappend sinks [list $name [sink_level $name] $kind $arrival [get_property $pin slew_max_rise]]
 }
 puts "clock: [llength $sinks] sinks, [llength [lsearch -all -index 2 $sinks gate]] of them clock gates"
+set spare_note [format "%d spare flip-flops and %d spare clock gates left out, every input tied and output open" \
+  [llength [lsearch -all -index 1 $spares flop]] [llength [lsearch -all -index 1 $spares gate]]]
+puts "clock: $spare_note"
 
 # Summarize one set of sinks as count, minimum, mean, maximum and the pins at both ends
 proc summary {entries} {
@@ -95,6 +153,9 @@ lappend lines [format "  earliest at %s" $first]
 lappend lines [format "  latest at %s" $last]
 lappend lines [format "global skew %.1f (limit %.0f)" $skew $skew_limit]
 lappend lines [format "insertion delay %.1f (limit below %.0f)" $insertion $insertion_limit]
+if {[llength $spares]} {
+  lappend lines $spare_note
+}
 
 # Skew of each slice copy against the top's registers
 lassign [summary $level_sinks(top)] - top_minimum top_mean top_maximum
