@@ -10,6 +10,8 @@ include flow/flat/flat.mk
 include flow/handoff/handoff.mk
 include flow/eco1/eco1.mk
 include flow/eco1/checks.mk
+include flow/eco2/eco2.mk
+include flow/eco2/checks.mk
 
 .PHONY: help ci
 help:
@@ -22,7 +24,9 @@ help:
 	@echo "make check-scan   shift through every chain of the placed slice and top"
 	@echo "make check-flat   flat setup and hold of both levels and every slice bus segment, SS and FF, both modes"
 	@echo "make check-clock   clock skew and insertion across both levels, SS, TT and FF"
-	@echo "make signoff   both levels of 1.0 and the ECO of 1.1 to GDS, sign-off of each and every own check"
+	@echo "make signoff   release 1.2: the databases it rests on, the spare groups of both levels, their sign-off and own checks"
+	@echo "make signoff-1.1 | signoff-1.0   the sign-offs and own checks of release 1.1 (with 1.0) or 1.0 alone"
+	@echo "make cfa_slice_eco2-final | cfa_eco2-final | cfa_slice_eco2-views   the spare stages of release 1.2"
 	@echo "make cfa_eco1-src | cfa_eco1-synth | cfa_eco1-place | cfa_eco1-route | cfa_eco1-final   the ECO of 1.1"
 	@echo "make macro-views   the memories' Liberty for the sign-off's power (kit view without its placeholder power)"
 	@echo "make bus-plan-tables BUS_PLAN_RUN=...   the bus plan's slack tables from check-flat's report"
@@ -76,11 +80,24 @@ own-checks: cfa_slice-final cfa-final
 own-checks-eco1: cfa_eco1-final cfa_eco1-src
 	-$(MAKE) --no-print-directory cfa_eco1-own-checks
 
-# Release 1.0's levels to GDS, then the ECO of release 1.1 on the released top, sign-off of all three and the own
-# checks of both releases. With make -j2 the slice's sign-off runs beside the top's build, and the ECO beside the
-# top's sign-off. The target fails at the end if any level or check failed.
-.PHONY: signoff
-signoff: signoff-cfa_slice signoff-cfa own-checks signoff-cfa_eco1 own-checks-eco1
+# Release 1.0's levels to GDS and their sign-off and own checks
+.PHONY: signoff-1.0
+signoff-1.0: signoff-cfa_slice signoff-cfa own-checks
+	@failed=""; \
+	for config in cfa_slice cfa; do \
+	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  grep -qx "$$check pass" $(BUILD)/own_checks.log || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1.0: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff-1.0: both sign-offs pass and every own check passes"
+
+# Release 1.0's levels, then the ECO of release 1.1 on the released top, sign-off of all three and the own checks of
+# both releases. With make -j2 the slice's sign-off runs beside the top's build, and the ECO beside the top's
+# sign-off. The target fails at the end if any level or check failed.
+.PHONY: signoff-1.1
+signoff-1.1: signoff-cfa_slice signoff-cfa own-checks signoff-cfa_eco1 own-checks-eco1
 	@failed=""; \
 	for config in cfa_slice cfa cfa_eco1; do \
 	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
@@ -91,5 +108,26 @@ signoff: signoff-cfa_slice signoff-cfa own-checks signoff-cfa_eco1 own-checks-ec
 	for check in $(ECO1_OWN_CHECKS); do \
 	  grep -qx "$$check pass" $(ECO1_DIR)/own_checks.log || failed="$$failed $$check"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1.1: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff-1.1: all three sign-offs pass and every own check of both releases passes"
+
+# Own checks of release 1.2. A failed check does not stop make; the signoff target reads each result from the
+# release's own log at the end.
+.PHONY: own-checks-eco2
+own-checks-eco2: cfa_eco2-final cfa_slice_eco2-views cfa_eco2-src
+	-$(MAKE) --no-print-directory cfa_eco2-own-checks
+
+# Release 1.2: the databases of releases 1.0 and 1.1 that it rests on, the spare groups on both levels, their
+# sign-off and release 1.2's own checks. With make -j2 the slice's spare stages run beside the top's build. The
+# target fails at the end if either level or any check failed.
+.PHONY: signoff
+signoff: signoff-cfa_slice_eco2 signoff-cfa_eco2 own-checks-eco2
+	@failed=""; \
+	for config in cfa_slice_eco2 cfa_eco2; do \
+	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
+	done; \
+	for check in $(ECO2_OWN_CHECKS); do \
+	  grep -qx "$$check pass" $(ECO2_DIR)/own_checks.log || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: all three sign-offs pass and every own check of both releases passes"
+	echo "signoff: both sign-offs of release 1.2 pass and every own check of release 1.2 passes"

@@ -1097,6 +1097,127 @@ configurations therefore read the memories through a copy of the kit's view with
 (``make macro-views``), so that each macro counts at its estimate plus the view's leakage of 0.13 mW. Timing, pins
 and leakage of the copy are the kit's.
 
+Spare cells
+===========
+
+From release 1.2 both levels carry spare gates and flip-flops in their base layers, so that a logic fix found after
+the masks are made changes only metal and via masks. The spares are added by a placement-preserving ECO on each
+level's signed-off routed database: the slice's on release 1.0's slice and the top's on release 1.1's top. No cell of
+the release moves, and the clock tree is unchanged. ``flow/eco2/spares.tcl`` holds every setting below.
+
+Groups
+------
+
+A group holds one cell of each kind below and the tie cells that hold their inputs. All are LVT, the threshold of
+most of the design's cells, so a spare is as fast as the logic it repairs.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Use in a fix
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - polarity of a signal or an enable
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - any two-input function with the inverter
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - a select, a gated set or clear, a three-input term in one stage
+   * - ``xnor2``
+     - ``XNOR2x1_ASAP7_75t_L``
+     - a compare bit, a parity or a conditional inversion
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - the synchronous reset in front of a spare flip-flop's D, as every register of the design has it
+   * - ``buf``
+     - ``BUFx12f_ASAP7_75t_L``
+     - a repeater for a repaired net across a slice (release 1.1's reset path needed one BUFx12f each 90 um)
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - a new register, of the scan type that every register of the design uses
+   * - ``gate``
+     - ``ICGx3_ASAP7_75t_L``
+     - a clock gate for a new register whose enable differs from its bank's
+   * - ``tie0``, ``tie1``
+     - ``TIELOx1_ASAP7_75t_L``
+     - hold the group's 23 inputs low, at most 12 each
+
+No design register has an asynchronous reset, because no ASAP7 scan flip-flop has one, so the spare flip-flop's reset
+is the AND gate in front of D. A fix that adds a register to a bank that is already gated joins that bank's gated
+clock net and needs no spare gate. A fix whose register needs an enable of its own needs a gate, and one more cell in
+every group costs less than a fix that cannot be made.
+
+Every input of a group is tied low by a tie cell of its own group: the flip-flop's CLK, D, SE and SI, and the clock
+gate's CLK, ENA and SE, so neither ever clocks. No spare output is connected. Each spare cell is named
+``spare_<group>_<kind>``, each tie net ``spare_<group>_low<n>``, and each is marked do-not-touch in the database, so
+repair and resizing in a later session skip them. The spare stage runs after the release's last repair and before
+its own fill, which places fillers only in empty sites.
+
+Number and spread
+-----------------
+
+A group has 12 cells, and each level gets about 1% of its cells as spares. The groups are spread from the level's
+own standard cells: their extent is cut into tiles (21.5 × 28 um in the slice, 16 × 25 um in the top), each tile's
+cells give a first grid point at their centre of gravity, and then each point moves ten times to the centre of the
+box around the cells nearest to it. The moves bring the farthest cell from 20.7 to 16.6 um of a grid point in the
+slice and from 22.1 to 14.7 um in the top (placement trial s1).
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Groups
+     - Spare cells
+     - Share of cells
+     - Farthest cell from a group
+   * - ``cfa_slice``
+     - 7 × 2
+     - 14
+     - 168
+     - 1.02%
+     - 16.6 um
+   * - ``cfa`` own logic
+     - 22 × 2
+     - 44
+     - 528
+     - 1.02%
+     - 14.7 um
+
+Every standard cell must lie within 20 um of a group's centre, straight-line, so a fix's new wire is at most about
+28 um of Manhattan route. In the slice seven groups stand in the channels between the record macros, where each
+word's accumulate logic sits, and seven in the rows above them. In the top the groups follow the band from the clock
+root at the west end to the record store and the egress at the east edge, in two rows.
+
+Each cell of a group goes to the run of fillers nearest its grid point within 8 rows, and only the fillers under it
+are taken out. Every cell of a group must lie within 6 um of its grid point. The spare report checks both distances.
+
+Using a spare
+-------------
+
+A fix connects a spare's inputs and output in metal and leaves the tie net on the inputs that it does not use. A
+spare flip-flop's CLK is cut from its tie net and joined to the nearest leaf net of the clock tree, and its reset
+comes through the group's AND gate, as in every register of the design. A spare flip-flop is not on a scan chain,
+and one put to use stays off the chains, so the fix's register is not tested by scan.
+
+Checks
+------
+
+``make cfa_slice_eco2-check-spares`` and ``make cfa_eco2-check-spares`` write the spare report of each level's final
+database (``build/<level>_eco2/spares.rpt``): each group's place and grid point, its cells and tie cells, the count by
+type, the share of the level's cells and the farthest standard cell from any group. The report fails when a group
+lacks a kind, when a spare input is not held by a tie cell of its group, when a spare output is connected, when a cell
+is not marked do-not-touch, when a group's cell lies more than 6 um from its grid point or when a standard cell lies
+more than 20 um from every group. ``make cfa_eco2-check-spare-faults`` shows it failing on a copy of the spare slice
+with one spare input cut and on one with a group's flip-flop moved 12 um.
+
+The slice's abstract and timing models must stay as the top sees them in release 1.0. ``make
+cfa_slice_eco2-check-views`` compares the spare slice's LEF with the released one as text and its Liberty and clock
+views number by number, within 1% or half a unit.
+
 Sizes and budgets
 =================
 

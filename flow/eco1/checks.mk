@@ -14,7 +14,7 @@ help: help-eco1
 help-eco1:
 	@echo "make cfa_eco1-own-checks   flat timing, clock tree, scan shift and four-state checks of release 1.1 into"
 	@echo "    build/cfa_eco1, each result in build/cfa_eco1/own_checks.log (ECO1_FINAL_DIR names the ECO's final files)"
-	@echo "make handoff   release 1.1 views into build/handoff/1.1, the top's from the ECO database"
+	@echo "make handoff-1.1   release 1.1 views into build/handoff/1.1, the top's from the ECO database"
 	@echo "make handoff-1.0   release 1.0 views from build/cfa into build/handoff/1.0 (same as HANDOFF_RELEASE=1.0)"
 
 # Stop check $(1) with the names of its missing inputs $(2). The ECO's files are not prerequisites, so that a

@@ -1,0 +1,30 @@
+# Damaged copy of a spare database, for showing that the spare report fails
+
+source flow/lib/flow.tcl
+read_db $::env(SPARE_DB)
+source flow/eco2/spares.tcl
+
+switch -- $::env(SPARE_FAULT) {
+  cut_input {
+    # Cut the first input of the first group's NAND gate
+    set inst [$block findInst ${spare_prefix}00_nand2]
+    set iterm [$inst findITerm A]
+    puts "spare_fault: [[$iterm getNet] getName] cut from ${spare_prefix}00_nand2/A"
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch 1
+  }
+  moved_group {
+    # Move the first group's flip-flop 12 um east of where it stands
+    set inst [$block findInst ${spare_prefix}00_flop]
+    lassign [$inst getOrigin] x y
+    $inst setDoNotTouch 0
+    $inst setLocation [expr {$x + 12 * $units}] $y
+    $inst setDoNotTouch 1
+    puts "spare_fault: ${spare_prefix}00_flop moved 12 um east"
+  }
+  default {
+    error "spare_fault: unknown fault $::env(SPARE_FAULT)"
+  }
+}
+write_db $::env(SPARE_FAULT_DB)
