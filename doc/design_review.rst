@@ -18,6 +18,13 @@ R1, made as an ECO on the routed top of release 1.0. The review worked the cases
 RTL patch and a small simulation of the egress, before the ECO was built. Its timing row used the routed top of
 release 1.0.
 
+Rows E2-1 to E2-10 come from the review of release 1.2's change, the spare gates and flip-flops that a
+placement-preserving ECO adds to the base layers of the slice and the top. The review worked the cases through the
+specification, the spare scripts and the sign-off configurations, on the trial databases with the groups placed and
+on the routed databases, parasitics and reports of releases 1.0 and 1.1. Its timing rows come from trial connections
+of the placed spares, timed at SS and FF on the released parasitics with each new wire taken as its capacitance
+alone, and its sign-off rows from single sign-off checks run on copies of the trial databases.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -337,3 +344,109 @@ release 1.0.
      - none
      - None needed.
      - ``make cfa_eco1-check-scan``, shift-mode timing at sign-off
+   * - E2-1
+     - A fix in word 0's accumulate stage puts a spare AND gate in front of
+       ``g_word[0].u_word.accumulator[53]``, whose path from ``addend[24]`` has 8.6 ps of setup slack at SS. Groups
+       ``spare_00`` and ``spare_07`` are in reach, 8.7 and 13.6 um from the register. The gate in series takes the net
+       out to the group and back, 21 and 42 um of route, and the slack falls to -23.3 and -36.6 ps (-24.6 ps with the
+       NAND2 of ``spare_00``). Six of word 0's accumulator bits (45, 47, 48, 49, 52 and 53) have less than 32 ps. The
+       specification's bound of about 28 um of new wire holds for one connection, not for a gate in series.
+     - medium
+     - The specification (Spare cells, Using a spare) gives the cost of a spare in series, about 32 ps at SS for an AND2 with 21 um of added route,
+       and bounds the new wire of a gate in series at twice the distance to its group. It lists the paths with less
+       slack than that (these six bits and the ``ob_tready`` path of E2-3). A fix on them acts one stage earlier, at
+       the input of word 0's ``addend`` register, whose paths have 210 ps.
+     - the fixed database's own timing report and sign-off slack at SS, trial connections of ``spare_00_and2`` and
+       ``spare_07_and2`` on release 1.0's parasitics
+   * - E2-2
+     - A fix in the word module, such as a bin update that needs a flip-flop and a gate in each of words 6 to 9, finds
+       one group for two words in channels 1 and 3. Only ``spare_04`` lies within 20 um of 102 of word 6's 138 cells
+       and 105 of word 7's, and only ``spare_01`` within 20 um of 82 and 60 of the cells of words 2 and 3. The second
+       word's fix at ``g_word[7].u_word.accumulator[0]`` (119.5, 3.4 um) must use ``spare_05`` at 30.3 um or
+       ``spare_11`` at 41.8 um. The tiles follow the cell extent, so channels 0, 2 and 4 got two groups each and
+       channels 1 and 3 one.
+     - medium
+     - Each record word gets a group of its own at the middle of its accumulator registers, and tiles cover the
+       cells more than 16 um from every word's group: 17 groups and 204 cells (1.23%), eleven of them in the
+       channels. The spare report marks each word's group.
+     - ``make cfa_slice_eco2-check-spares``, which lists the word groups
+   * - E2-3
+     - A fix at the egress on the ``ob_tready`` path, which reaches ``u_egress.buffer_head[1]`` with 21.7 ps at SS,
+       uses the AND2 of ``spare_41``, 2.8 um from that register. With 9 um of added route the slack falls to -4.0 ps.
+       The egress registers stand at 300 to 310 um, not at the east edge, where ``spare_21`` and ``spare_43`` lie
+       13.8 um from the ``ob_tready`` port buffer. The output paths to the ``ob_`` pins have 280 ps and take a spare
+       gate.
+     - medium
+     - As in E2-1, the specification lists the ``ob_tready`` endpoints among the paths that cannot take a spare in
+       series.
+     - the fixed top's sign-off slack at SS, trial connection of ``spare_41_and2`` on release 1.1's parasitics
+   * - E2-4
+     - The specification joins a spare flip-flop's CLK to the nearest leaf net and says nothing of the spare gate's
+       CLK. Release 1.1's flat skew is 82.8 ps (``rst_n_q`` at 424.0 ps, ``u_fold.add_data[118]`` at 506.8 ps). A
+       spare gate of ``spare_16`` on the gated net of ``u_fold.u_add_gate.u_icg_14``, the bank of the latest
+       registers, clocks its flip-flop at 528.0 ps, 104.0 ps of skew. A spare flip-flop of ``spare_08`` on the nearest
+       clock net, ``clkbuf_middle_west_32_net``, which feeds pads and a gate, is clocked at about 401 ps, about 106 ps
+       of skew. On the pad net that feeds ``u_icg_14`` the flip-flop adds 4.0 ps to the latest registers (86.8 ps) and
+       the spare gate 7.6 ps (90.4 ps).
+     - medium
+     - The specification (Using a spare) says that a spare flip-flop's CLK joins a net that already clocks registers (a leaf, or its
+       bank's gated net), that a spare gate's CLK joins a leaf net that clocks registers and never a gated net or a net
+       of middle drivers, pads and gates, and that a fix is accepted only after the flat clock check on its databases.
+     - ``make cfa_eco2-check-clock`` (100 ps skew, 595 ps insertion) on the fixed databases
+   * - E2-5
+     - The specification keeps a used spare flip-flop off the scan chains, which the requirements' full scan does not
+       allow. The patched scan check then fails on the first fix. On the spare slice's netlist with ``spare_00_flop``'s
+       CLK on ``clknet_leaf_26_clk``, its D on the group's AND gate and its QN on the group's NAND2, the chain trace
+       stops with "1 scan flops on no chain, such as spare_00_flop". Untouched, it counts 14 spares and four chains of
+       542. A used spare gate keeps its SE tied low, so a scanned register behind it would not shift.
+     - high
+     - The specification (Spare cells, Using a spare) has a fix that uses a spare flip-flop stitch it into the
+       nearest chain in the same metal change (SI from the element before it, its output to the next element's SI,
+       SE on ``scan_en``), which makes a slice chain 543 long at most. A used spare gate's SE joins ``scan_en``. The
+       scan check stays as it is, so an unstitched spare fails it.
+     - ``make cfa_eco2-check-scan`` on the fixed netlists
+   * - E2-6
+     - In the trial databases each tie cell and its net had the same name (``spare_00_tie0``). Yosys could not read
+       the final netlist (``Cannot add cell `\spare_00_tie0' because a signal with the same name was already created``),
+       so no sign-off check that reads it could run (frozen failed so). In the slice's finish the extracted nodes of
+       those nets (``spare_13_tie1:49``) were read as pins of the tie cells. With the nets renamed, equiv proved 2,168
+       of 2,168 registers and left the spares out because nothing reads them, and structure found nothing, since its
+       constant-output and unread-input rules judge ports only.
+     - high
+     - Fixed: the tie nets are named ``spare_<group>_low<n>``, and every spare database was built again.
+     - sign-off equiv and structure (``--only`` runs on the trial slice, pass after the rename)
+   * - E2-7
+     - In the trial databases every spare supply pin was open (336 in the slice), because each group was marked
+       do-not-touch before ``global_connect``, which skips such cells (ODB-0383). The finish's supply check and the
+       sign-off grid check ("336 supply pins are on no net of their kind") fail. The spare report does not look at
+       supplies.
+     - high
+     - Fixed: the supplies are connected before the spares are marked, and the spare report fails when a spare
+       supply pin is off its net.
+     - sign-off grid check (``--only`` run on the trial slice), the finish's supply check
+   * - E2-8
+     - The frozen check keeps ``clock_tree`` with no exception, and every spare flip-flop and clock gate is a new clock
+       sink. It fails with 28 changes in the slice and 88 in the top ("spare_00_flop (added)"), although ports, pins,
+       pin order, outline and placement pass.
+     - medium
+     - Both sign-off configurations name ``except = ["spare_*"]`` in ``[frozen]`` with a reason. On the trial slice the
+       check then passes 7 of 7 items and notes 28 changes allowed.
+     - sign-off frozen check of ``cfa_slice_eco2`` and ``cfa_eco2``
+   * - E2-9
+     - Grid point ``spare_13`` of the top (206.806, 78.030 um) lies 0.55 um west of the first record-store macro,
+       inside its halo where no row stands, so the whole group goes west and its flip-flop lands 7.0 um from the
+       point. ``make cfa_eco2-check-spares`` fails on the trial top ("spare_13 has a cell 7.0 um from its grid point,
+       over 6.0").
+     - medium
+     - Each grid point that lies on no row moves to the nearest place on a row before the group is placed, and the
+       report measures from the moved point (6.5 um for ``spare_13`` in trial p2). The limit is 10 um, since a word's
+       group in a slice channel spreads over up to 8.5 um.
+     - ``make cfa_eco2-check-spares``
+   * - E2-10
+     - The specification counts seven slice groups in the channels between the record macros and seven above, where
+       the trial has eight and six (``spare_00`` to ``spare_07`` below 35.76 um). It gives the top's share as 1.02%,
+       where the spare report computes 528 of 52,061 cells, 1.01%.
+     - low
+     - The figures are corrected from the spare reports, and after E2-2 the text gives one group in front of each
+       word.
+     - document review

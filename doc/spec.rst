@@ -1160,48 +1160,71 @@ Number and spread
 -----------------
 
 A group has 12 cells, and each level gets about 1% of its cells as spares. The groups are spread from the level's
-own standard cells: their extent is cut into tiles (21.5 × 28 um in the slice, 16 × 25 um in the top), each tile's
-cells give a first grid point at their centre of gravity, and then each point moves ten times to the centre of the
-box around the cells nearest to it. The moves bring the farthest cell from 20.7 to 16.6 um of a grid point in the
-slice and from 22.1 to 14.7 um in the top (placement trial s1).
+own standard cells, by query. In the slice, a fix in the accumulate loop is needed in every record word alike, and two
+words share each channel between the record macros, so each word gets a group of its own at the middle (the median x
+and y) of its accumulator registers. The other points cover the cells that lie more than 16 um from every word's
+point: their extent is cut into tiles (28 × 28 um in the slice, 16 × 25 um in the top), each tile with at least 40
+such cells gives a point at their centre of gravity, and then each of these points moves ten times to the centre of
+the box around the cells nearest to it. The moves bring the farthest cell from 22.1 to 14.6 um of a group in the top.
+A point that lands on no row, in a macro or its halo, moves to the nearest place on a row.
 
-.. list-table:: Spare groups by level
+.. list-table:: Spare groups by level (trial p2, placed)
    :header-rows: 1
 
    * - Level
-     - Tiles
-     - Groups
+     - Word groups
+     - Tile groups
      - Spare cells
      - Share of cells
      - Farthest cell from a group
    * - ``cfa_slice``
-     - 7 × 2
-     - 14
-     - 168
-     - 1.02%
-     - 16.6 um
+     - 10
+     - 7
+     - 204
+     - 1.23%
+     - 17.1 um
    * - ``cfa`` own logic
-     - 22 × 2
-     - 44
+     - 0
+     - 44 (22 × 2 tiles)
      - 528
-     - 1.02%
-     - 14.7 um
+     - 1.01%
+     - 14.6 um
 
-Every standard cell must lie within 20 um of a group's centre, straight-line, so a fix's new wire is at most about
-28 um of Manhattan route. In the slice seven groups stand in the channels between the record macros, where each
-word's accumulate logic sits, and seven in the rows above them. In the top the groups follow the band from the clock
-root at the west end to the record store and the egress at the east edge, in two rows.
+Every standard cell must lie within 20 um of a group's centre, straight-line. In the slice eleven groups stand in
+the channels between the record macros, one in front of each word's accumulate logic and one more in the channel of
+words 2 and 3, and six in the rows above. In the top the groups follow the band in two rows, from the clock root at
+the west end to the record store and the egress near the east edge.
 
 Each cell of a group goes to the run of fillers nearest its grid point within 8 rows, and only the fillers under it
-are taken out. Every cell of a group must lie within 6 um of its grid point. The spare report checks both distances.
+are taken out. Every cell of a group must lie within 10 um of its grid point. The fill runs in the slice's channels
+are short, so a word's group there spreads over up to 8.5 um. The spare report checks both distances.
 
 Using a spare
 -------------
 
-A fix connects a spare's inputs and output in metal and leaves the tie net on the inputs that it does not use. A
-spare flip-flop's CLK is cut from its tie net and joined to the nearest leaf net of the clock tree, and its reset
-comes through the group's AND gate, as in every register of the design. A spare flip-flop is not on a scan chain,
-and one put to use stays off the chains, so the fix's register is not tested by scan.
+A fix connects a spare's inputs and output in metal and leaves the tie net on the inputs that it does not use. Its
+new wire is at most about 28 um of Manhattan route for one connection to the nearest group, and twice that for a gate
+put in series, which takes the net out to the group and back.
+
+A spare in series costs about 32 ps at SS (an AND2 with 21 um of added route in word 0's accumulate stage, review row
+E2-1). Paths with less setup slack than that cannot take a spare in series, and a fix on them acts one stage earlier.
+In the released databases these are six of word 0's accumulator bits (45, 47, 48, 49, 52 and 53), whose fix goes in
+front of the ``addend`` register with about 210 ps of slack, and the ``ob_tready`` path into the egress buffer, whose
+fix goes on the output side, where the ``ob_`` pins have about 280 ps. A spare buffer used as a hold delay adds 14 to
+15 ps at FF.
+
+A spare flip-flop's CLK joins a net that already clocks registers next to it, a leaf of the tree or its bank's gated
+net, and its reset comes through the group's AND gate, as in every register of the design. A spare clock gate's CLK
+joins a leaf net that clocks registers, never a gated net or a net of middle drivers, pads and gates. A spare
+flip-flop on a leaf adds about 4 ps to that leaf and a spare gate about 8 ps, while a middle-driver net or a gated
+net of the latest bank would break the 100 ps skew limit (review row E2-4). A fix is accepted only after
+``make cfa_eco2-check-clock`` passes on its databases.
+
+A spare flip-flop put to use joins the nearest scan chain in the same metal change: its SI takes the net of the
+element before it, its output drives the next element's SI, and its SE joins ``scan_en``. A slice chain is then 543
+flip-flops long at most, within the 700 limit. A spare clock gate put to use gets its SE on ``scan_en`` too. Unused
+spare flip-flops are not on a chain, and the scan-shift check counts them apart by structure (every input on a tie
+net, output open), so a used one that is not stitched fails it.
 
 Checks
 ------
@@ -1210,13 +1233,16 @@ Checks
 database (``build/<level>_eco2/spares.rpt``): each group's place and grid point, its cells and tie cells, the count by
 type, the share of the level's cells and the farthest standard cell from any group. The report fails when a group
 lacks a kind, when a spare input is not held by a tie cell of its group, when a spare output is connected, when a cell
-is not marked do-not-touch, when a group's cell lies more than 6 um from its grid point or when a standard cell lies
-more than 20 um from every group. ``make cfa_eco2-check-spare-faults`` shows it failing on a copy of the spare slice
-with one spare input cut and on one with a group's flip-flop moved 12 um.
+is not marked do-not-touch, when a spare supply pin is off its net, when a group's cell lies more than 10 um from its
+grid point or when a standard cell lies more than 20 um from every group. It marks each record word's group. ``make
+cfa_eco2-check-spare-faults`` shows it failing on a copy of the spare slice with one spare input cut and on one with
+a group's flip-flop moved 20 um.
 
 The slice's abstract and timing models must stay as the top sees them in release 1.0. ``make
 cfa_slice_eco2-check-views`` compares the spare slice's LEF with the released one as text and its Liberty and clock
-views number by number, within 1% or half a unit.
+views number by number, within 1% or half a unit. The views are written by the release's view script from a copy of
+the final database without the spares (``flow/eco2/view_database.tcl``), because that script averages the clock
+arrival over every scan flip-flop and a spare flip-flop has none. The spares have no path to a port.
 
 Sizes and budgets
 =================

@@ -54,10 +54,32 @@ what = "unread_input"
 names = ["pt_tdata[55]", "pt_tdata[56]", "pt_tdata[57]", "pt_tdata[58]", "pt_tdata[59]", "pt_tdata[119]", "pt_tdata[120]", "pt_tdata[121]", "pt_tdata[122]", "pt_tdata[123]", "pt_tdata[183]", "pt_tdata[184]", "pt_tdata[185]", "pt_tdata[186]", "pt_tdata[187]", "pt_tdata[247]", "pt_tdata[248]", "pt_tdata[249]", "pt_tdata[250]", "pt_tdata[251]"]
 reason = "bits 59 to 55 of every lane belong to no lane format, and the interface specification (Lane formats) has them ignored"
 
-# Frozen: release 1.1's top, with only the spare groups, their tie cells and tie nets added
+# Frozen: release 1.1's top, with only the spare groups, their tie cells and tie nets added. The spare
+# flip-flops and clock gates are new clock-tree sinks by name, although their clock pins are tied low and no clock reaches them.
 [frozen]
 start = "build/cfa_eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "spare flip-flops and clock gates with their clock pins tied low, which the clock-tree comparison counts as added sinks"
+
+# Spare stage's targets on the frozen figures
+# 44 groups of ten spare cells and two tie cells
+[[goal]]
+figure = "cells_added"
+max = 528
+
+# No cell of the release moves, is resized or is taken out (fill aside)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 # Faults that only the bench's later reset checks catch, so that each is seen failing: ob_tvalid low at R1 but
 # reloaded at R2 in a mid-output reset, caught by the in-reset check of ob_tvalid at R2; and one stale beat offered two

@@ -77,7 +77,29 @@ top = "cfa_slice_tb"
 files = ["tb/cfa_slice_tb.sv"]
 plusargs = ["+test=slice +seed=1", "+test=slice +seed=2"]
 
-# Frozen: the released slice, with only the spare groups, their tie cells and tie nets added
+# Frozen: release 1.0's slice, with only the spare groups, their tie cells and tie nets added. The spare
+# flip-flops and clock gates are new clock-tree sinks by name, although their clock pins are tied low and no clock reaches them.
 [frozen]
 start = "build/cfa_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "spare flip-flops and clock gates with their clock pins tied low, which the clock-tree comparison counts as added sinks"
+
+# Spare stage's targets on the frozen figures
+# 17 groups of ten spare cells and two tie cells
+[[goal]]
+figure = "cells_added"
+max = 204
+
+# No cell of the release moves, is resized or is taken out (fill aside)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0

@@ -51,7 +51,7 @@ cfa_slice_eco2-check-spares cfa_eco2-check-spares: %-check-spares:
 	BLOCK=$(patsubst %_eco2,%,$*) $(OPENROAD) flow/eco2/spare_report.tcl 2>&1 | tee $(BUILD)/$*/spare_report.log
 
 # The spare report must fail on the spare slice with one spare input cut, and with one group's flip-flop moved
-# away from its grid point
+# 20 um away from its grid point
 cfa_eco2-check-spare-faults:
 	$(call require_inputs,$@,$(ECO2_SLICE_DIR)/6_final.odb)
 	@mkdir -p $(ECO2_SLICE_DIR)/spare_faults

@@ -15,13 +15,13 @@ switch -- $::env(SPARE_FAULT) {
     $inst setDoNotTouch 1
   }
   moved_group {
-    # Move the first group's flip-flop 12 um east of where it stands
+    # Move the first group's flip-flop 20 um east of where it stands
     set inst [$block findInst ${spare_prefix}00_flop]
     lassign [$inst getOrigin] x y
     $inst setDoNotTouch 0
-    $inst setLocation [expr {$x + 12 * $units}] $y
+    $inst setLocation [expr {$x + 20 * $units}] $y
     $inst setDoNotTouch 1
-    puts "spare_fault: ${spare_prefix}00_flop moved 12 um east"
+    puts "spare_fault: ${spare_prefix}00_flop moved 20 um east"
   }
   default {
     error "spare_fault: unknown fault $::env(SPARE_FAULT)"

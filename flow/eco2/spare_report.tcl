@@ -35,9 +35,10 @@ if {![dict size $groups]} {
 
 # Each group: every kind once, inputs on its own tie cells, outputs free, and its cells near its grid point
 set logic_cells [spare_logic_cells]
-set points [spare_centre_points $logic_cells [spare_grid_points $logic_cells $spare_pitch($design)]]
+set points [spare_all_points $design $logic_cells]
+set words [llength [spare_word_points $logic_cells $spare_word_pattern($design)]]
 set centres {}
-lappend lines [format "%-9s %9s %9s %9s %9s %6s %6s  %s" group x y grid_x grid_y off_um cells ties]
+lappend lines [format "%-9s %9s %9s %9s %9s %6s %6s  %s" group x y grid_x grid_y off_um cells "ties, word"]
 foreach group [lsort -dictionary [dict keys $groups]] {
   set members [dict get $groups $group]
   set found {}
@@ -63,6 +64,14 @@ foreach group [lsort -dictionary [dict keys $groups]] {
         lappend failures "[$inst getName] is a $master, not a $spare_tie_master"
       }
       lappend ties [$inst getName]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+          lappend failures "supply pin [$inst getName]/[$mterm getName] is not on a [$mterm getSigType] net"
+        }
+      }
       continue
     }
     if {![dict exists $kinds $kind] || [dict get $kinds $kind] ne $master} {
@@ -72,7 +81,13 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     lappend found $kind
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+          lappend failures "supply pin [$inst getName]/[$mterm getName] is not on a [$mterm getSigType] net"
+        }
+        continue
+      }
       set pin "[$inst getName]/[$mterm getName]"
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "OUTPUT"} {
@@ -123,11 +138,15 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   if {$off > $spare_place_tolerance} {
     lappend failures [format "%s has a cell %.1f um from its grid point, over %.1f" $group $off $spare_place_tolerance]
   }
-  lappend lines [format "%-9s %9.3f %9.3f %9.3f %9.3f %6.1f %6d  %s" $group $centre_x $centre_y $grid_x $grid_y $off \
-    [llength $members] [join $ties ,]]
+  set word [expr {$index < $words ? ", word $index" : ""}]
+  lappend lines [format "%-9s %9.3f %9.3f %9.3f %9.3f %6.1f %6d  %s%s" $group $centre_x $centre_y $grid_x $grid_y \
+    $off [llength $members] [join [lsort $ties] ,] $word]
 }
 if {[dict size $groups] != [llength $points]} {
   lappend failures "[dict size $groups] groups for [llength $points] grid points"
+}
+if {$words} {
+  lappend lines "" "each of the $words record words has the group at its accumulator registers' middle, marked above"
 }
 
 # Count by type, and the share of the level's cells

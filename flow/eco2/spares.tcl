@@ -19,17 +19,27 @@ set spare_cells {
 set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 12
 
-# Tile pitch of the first grid points at each level (x and y, um). Each tile's point starts at the centre of gravity
-# of its cells, and then each point moves, a set number of times, to the centre of the box around the cells nearest
+# Record words of the slice. A fix in the accumulate loop is needed in every word alike, and two words share each
+# channel between the record macros, so each word gets a group of its own at the middle (median) of its accumulator
+# registers. A group at a word's point never moves.
+set spare_word_pattern(cfa_slice) {^g_word\\\[(\d+)\\\]\.u_word\.accumulator}
+set spare_word_pattern(cfa) {}
+
+# Tile pitch of the other grid points at each level (x and y, um), over the cells that lie farther than the word reach
+# from every word's point, and the fewest such cells that earn a tile a point. Each tile's point starts at the centre
+# of gravity of its cells and then moves, a set number of times, to the centre of the box around the cells nearest
 # it, which brings the farthest cell closer than the centres of gravity do.
-set spare_pitch(cfa_slice) {21.5 28.0}
+set spare_word_reach 16.0
+set spare_pitch(cfa_slice) {28.0 28.0}
 set spare_pitch(cfa) {16.0 25.0}
+set spare_tile_min_cells 40
 set spare_centre_passes 10
 
 # Farthest that a standard cell may lie from the centre of its nearest group, and farthest that a group's cells may
-# lie from its grid point (um)
+# lie from its grid point (um). The fill runs in the slice's channels are short, so a group there spreads over up to
+# 8.5 um (trial p2).
 set spare_reach 20.0
-set spare_place_tolerance 6.0
+set spare_place_tolerance 10.0
 
 # Rows searched on each side of a grid point, and the site width
 set spare_row_search 8
@@ -55,8 +65,33 @@ proc spare_logic_cells {} {
   return $cells
 }
 
-# Grid points: the centre of gravity of the cells of each tile that holds enough of them, tiled over the cells' extent
+# Grid point of each record word: the median place of the cells whose names match the level's word pattern
+proc spare_word_points {cells pattern} {
+  if {$pattern eq ""} {
+    return {}
+  }
+  set words [dict create]
+  foreach cell $cells {
+    lassign $cell x y name
+    if {[regexp $pattern $name -> word]} {
+      dict lappend words $word [list $x $y]
+    }
+  }
+  set points {}
+  foreach word [lsort -integer [dict keys $words]] {
+    set places [dict get $words $word]
+    set middle [expr {[llength $places] / 2}]
+    lappend points [list [lindex [lsort -real -index 0 $places] $middle 0] \
+      [lindex [lsort -real -index 1 $places] $middle 1]]
+  }
+  return $points
+}
+
+# Tile points: the centre of gravity of the cells of each tile that holds enough of them, tiled over the cells' extent
 proc spare_grid_points {cells pitch} {
+  if {![llength $cells]} {
+    return {}
+  }
   lassign $pitch pitch_x pitch_y
   set xs [lsort -real [lmap cell $cells {lindex $cell 0}]]
   set ys [lsort -real [lmap cell $cells {lindex $cell 1}]]
@@ -81,6 +116,7 @@ proc spare_grid_points {cells pitch} {
   set points {}
   foreach key [lsort -dictionary [dict keys $sums]] {
     lassign [dict get $sums $key] count sum_x sum_y
+    if {$count < $::spare_tile_min_cells} continue
     lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
   puts [format "spares: %d x %d tiles of %.1f x %.1f um, %d with a group" $columns $rows $step_x $step_y \
@@ -88,8 +124,8 @@ proc spare_grid_points {cells pitch} {
   return $points
 }
 
-# Move each point to the centre of the box around the cells nearest it
-proc spare_centre_points {cells points} {
+# Move each point after the first fixed ones to the centre of the box around the cells nearest it
+proc spare_centre_points {cells points fixed} {
   for {set pass 0} {$pass < $::spare_centre_passes} {incr pass} {
     set boxes [lmap point $points {list Inf Inf -Inf -Inf}]
     foreach cell $cells {
@@ -107,9 +143,10 @@ proc spare_centre_points {cells points} {
       lassign [lindex $boxes $chosen] x0 y0 x1 y1
       lset boxes $chosen [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
     }
+    set index -1
     set points [lmap point $points box $boxes {
       lassign $box x0 y0 x1 y1
-      if {$x0 == Inf} {
+      if {[incr index] < $fixed || $x0 == Inf} {
         set point
       } else {
         list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
@@ -117,6 +154,46 @@ proc spare_centre_points {cells points} {
     }]
   }
   return $points
+}
+
+# Move a point that lies on no row, in a macro or its halo, to the nearest place on a row
+proc spare_on_rows {point} {
+  lassign $point x y
+  set best {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x * $::units, [$box xMin]), [$box xMax]) / double($::units)}]
+    set row_y [expr {min(max($y * $::units, [$box yMin]), [$box yMax]) / double($::units)}]
+    set distance [expr {hypot($row_x - $x, $row_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x $row_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Grid points of a level: one for each record word, then the tile points for the cells beyond the words' reach
+proc spare_all_points {level cells} {
+  set words [spare_word_points $cells $::spare_word_pattern($level)]
+  set others $cells
+  if {[llength $words]} {
+    set others [lmap cell $cells {
+      lassign $cell x y
+      set near 0
+      foreach point $words {
+        if {hypot($x - [lindex $point 0], $y - [lindex $point 1]) <= $::spare_word_reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} continue
+      set cell
+    }]
+  }
+  set tiles [spare_grid_points $others $::spare_pitch($level)]
+  set points [spare_centre_points $cells [concat $words $tiles] [llength $words]]
+  puts "spares: [llength $words] word points, [llength $tiles] tile points"
+  return [lmap point $points {spare_on_rows $point}]
 }
 
 # Farthest cell from the nearest of the centres, as {distance x y name}
@@ -275,7 +352,7 @@ proc spare_add_groups {level} {
   set ::spare_new_cells {}
   set ::spare_new_nets {}
   set cells [spare_logic_cells]
-  set ::spare_points [spare_centre_points $cells [spare_grid_points $cells $::spare_pitch($level)]]
+  set ::spare_points [spare_all_points $level $cells]
   set ::spare_fillers [spare_row_fillers]
   set ::spare_runs [dict map {y fillers} $::spare_fillers {spare_row_runs $fillers}]
   set index 0
