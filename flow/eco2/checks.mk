@@ -51,7 +51,7 @@ cfa_slice_eco2-check-spares cfa_eco2-check-spares: %-check-spares:
 	BLOCK=$(patsubst %_eco2,%,$*) $(OPENROAD) flow/eco2/spare_report.tcl 2>&1 | tee $(BUILD)/$*/spare_report.log
 
 # The spare report must fail on the spare slice with one spare input cut, and with one group's flip-flop moved
-# 20 um away from its grid point
+# 20 um away from its grid point, and the views comparison on a copy of the views with one Liberty figure changed
 cfa_eco2-check-spare-faults:
 	$(call require_inputs,$@,$(ECO2_SLICE_DIR)/6_final.odb)
 	@mkdir -p $(ECO2_SLICE_DIR)/spare_faults
@@ -69,8 +69,17 @@ cfa_eco2-check-spare-faults:
 	    grep -q '^spares: FAIL' $(ECO2_SLICE_DIR)/spare_faults/$$fault.report.log || status=1; \
 	  fi; \
 	done; \
+	rm -rf $(ECO2_SLICE_DIR)/spare_faults/views; \
+	cp -r $(ECO2_SLICE_DIR)/views_final $(ECO2_SLICE_DIR)/spare_faults/views; \
+	sed -i '0,/values("/s//values("9/' $(ECO2_SLICE_DIR)/spare_faults/views/cfa_slice_SS.lib; \
+	if python3 flow/eco2/compare_views.py $(cfa_slice_DIR)/views_final $(ECO2_SLICE_DIR)/spare_faults/views \
+	  $(ECO2_SLICE_DIR)/spare_faults/views_compare.rpt > $(ECO2_SLICE_DIR)/spare_faults/views_compare.log 2>&1; then \
+	  echo "cfa_eco2-check-spare-faults: the views comparison passed a damaged Liberty"; status=1; \
+	else \
+	  grep -m 2 '^failure' $(ECO2_SLICE_DIR)/spare_faults/views_compare.log; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "cfa_eco2-check-spare-faults: FAIL"; exit 1; fi; \
-	echo "cfa_eco2-check-spare-faults: PASS, the report failed both damaged copies"
+	echo "cfa_eco2-check-spare-faults: PASS, the report failed both damaged databases and the comparison a damaged view"
 
 # Run every check, record each result and fail at the end when one failed
 ECO2_OWN_CHECKS := cfa_eco2-check-four-state cfa_eco2-check-scan cfa_eco2-check-flat cfa_eco2-check-clock \

@@ -61,8 +61,11 @@ if {$failed} {
   }
   foreach {line pin} $blocked {
     set slash [string last / $pin]
-    set inst_name [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "spares: cell $inst_name of the blocked pin $pin is not found"
     }

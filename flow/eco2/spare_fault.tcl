@@ -10,8 +10,11 @@ switch -- $::env(SPARE_FAULT) {
     set inst [$block findInst ${spare_prefix}00_nand2]
     set iterm [$inst findITerm A]
     puts "spare_fault: [[$iterm getNet] getName] cut from ${spare_prefix}00_nand2/A"
+    set net [$iterm getNet]
     $inst setDoNotTouch 0
+    $net setDoNotTouch 0
     $iterm disconnect
+    $net setDoNotTouch 1
     $inst setDoNotTouch 1
   }
   moved_group {
