@@ -103,3 +103,12 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The 34 tie nets, and the released nets that the detailed router moves off the new cells' pins: a new cell's pins
+# need access from M2, where a released wire may pass over the fill that it replaces. Trial p2 moved 181 such nets,
+# one of them routed again in full after DRT-1231, and the bound leaves room for the router's other choices at
+# another thread count.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
