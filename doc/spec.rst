@@ -1384,9 +1384,19 @@ r5.
 Equivalent mutants
 ------------------
 
-Two mutants that no test can kill are shown equivalent by proofs: ``formal/drain_seq_idle`` (the drain sequencer
+Three mutants that no test can kill are shown equivalent by proofs: ``formal/drain_seq_idle`` (the drain sequencer
 holding ``active`` at 1 in ``label_done``; the sequencer is on a label's last beat only while active) and
 ``formal/slice_read_use`` (a word's read data is used only in the cycle after that word was read). ``tclsh
-formal/run.tcl`` runs the three proofs. A top mutant that drops the reset of ``u_slice1.clear_valid_q`` survives
-too. It writes empty words only during the slice's own reset, which the clearing drain writes again, but no proof
-covers it.
+formal/run.tcl`` runs the four proofs.
+
+A third mutant drops the reset of a slice's ``clear_valid_q`` (``u_slice1`` in the top's draw). When a reset meets a
+drain, the slice's request register still holds the last request in the first cycle of the slice's reset. The mutant
+then writes the empty record into that beat and loads the drain register one edge later, while the slice is still in
+reset. ``formal/slice_clear_reset`` shows that this extra write comes only inside the slice's reset and never with a
+point write, that no point takes an emptied word, and that no valid drain beat of a beat cleared since the reset
+differs. The proof takes as given that a point comes only after the clearing drain has cleared every beat of its
+label, the minimum reset length and the slice's spacing of points and drain requests. The top takes drain data only
+in a batch's drain, after the clearing drain, so nothing at its ports changes. At the slice's own ports the mutant
+shows only when a beat is drained after a reset and before it is cleared, when a record's contents are not defined.
+The proof fails on scratch copies that claim the mutant never differs, that compare every valid drain beat, that
+drop the wait for the clearing drain or the reset length, or that take a mutant that is not equivalent.
