@@ -1384,7 +1384,7 @@ r5.
 Equivalent mutants
 ------------------
 
-Three mutants that no test can kill are shown equivalent by proofs: ``formal/drain_seq_idle`` (the drain sequencer
+Two mutants that no test can kill are shown equivalent by proofs: ``formal/drain_seq_idle`` (the drain sequencer
 holding ``active`` at 1 in ``label_done``; the sequencer is on a label's last beat only while active) and
 ``formal/slice_read_use`` (a word's read data is used only in the cycle after that word was read). ``tclsh
 formal/run.tcl`` runs the four proofs.

@@ -44,3 +44,18 @@ cfa_slice,setup_slack_ns,0.008557
 cfa_slice,synth_cells,14486
 cfa_slice,timed_endpoints,10766
 cfa_slice,wire_length_um,159332
+cfa_slice_eco2,bench_cycles,18021
+cfa_slice_eco2,bench_drain_cycles,668
+cfa_slice_eco2,bench_points_per_kcycle,4000
+cfa_slice_eco2,cell_area_um2,2275.19
+cfa_slice_eco2,core_area_um2,9433.61
+cfa_slice_eco2,die_area_um2,10411.5
+cfa_slice_eco2,excepted_endpoints,0
+cfa_slice_eco2,exceptions,2
+cfa_slice_eco2,hold_slack_ns,0.004576
+cfa_slice_eco2,period_ns,0.937
+cfa_slice_eco2,power_mw,23.0165
+cfa_slice_eco2,setup_slack_ns,0.008349
+cfa_slice_eco2,synth_cells,14486
+cfa_slice_eco2,timed_endpoints,10766
+cfa_slice_eco2,wire_length_um,159540

@@ -145,7 +145,9 @@ proofs (`tclsh formal/run.tcl`); the slice's flow through global placement and t
 `signoff run --early` on the placed slice and on the top's synthesized netlist; and the four-state reset
 simulation (`make check-four-state`). For release 1.1 it also makes the patched copy and runs `signoff run --only
 lock,design,bench,coverage,mutants` on `signoff/cfa_eco1.toml`, the copy's four-state run and `signoff run --early`
-on the copy's synthesized netlist. It ends with a line `N passed, N failed`.
+on the copy's synthesized netlist. For release 1.2 it makes the copy with release 1.2's patch and runs `signoff run
+--only lock,design` and `signoff run --early` on `signoff/cfa_slice_eco2.toml` and `signoff/cfa_eco2.toml`. It ends
+with a line `N passed, N failed`.
 
 ## Build
 
@@ -158,7 +160,11 @@ on the copy's synthesized netlist. It ends with a line `N passed, N failed`.
 | `make cfa_slice-views_grt`, `make cfa_slice-views_final` | the slice's LEF abstract, Liberty for SS, TT and FF and the mean clock insertion of its flip-flops, one corner a session, on its global routes or once extracted |
 | `make cfa-final` | top to GDS on the routed slice's views (`SLICE_VIEWS=views` builds on the placed slice's) |
 | `make check-flat`, `make check-clock` | flat timing of every top-slice bus segment, and clock skew and insertion across both levels |
-| `make -j2 signoff` | both levels of 1.0 and the ECO of 1.1 to GDS, `signoff` on all three and every own check of both releases; with `-j2` the slice's sign-off runs beside the top's build |
+| `make -j2 signoff` | release 1.2: both levels of 1.0 and the ECO of 1.1 to GDS, the spare groups on both levels, `signoff` on the spare slice and the spare top, and release 1.2's own checks; with `-j2` the slice's spare stages run beside the top's build |
+| `make -j2 signoff-1.1`, `make -j2 signoff-1.0` | the sign-offs and own checks of release 1.1 (with 1.0's) or of release 1.0 alone |
+| `make cfa_slice_eco2-final`, `make cfa_slice_eco2-views`, `make cfa_eco2-final` | the spare groups placed, their tie nets routed, fill, GDS, netlist and SPEF in `build/cfa_slice_eco2` and `build/cfa_eco2`, and the spare slice's views |
+| `make cfa_eco2-own-checks` | release 1.2's own checks: four-state run, check-scan, check-flat and check-clock on the spare databases, the views comparison and both spare reports, results in `build/cfa_eco2/own_checks.log` |
+| `make cfa_slice_eco2-check-spares`, `make cfa_eco2-check-spares`, `make cfa_eco2-check-spare-faults` | the spare report of each level's final database, and the report and the views comparison on damaged copies, which must fail |
 | `make cfa_eco1-src`, `make cfa_eco1-synth` | the patched copy of the sources, and its synthesis (the netlist that equivalence holds the ECO to) |
 | `make cfa_eco1-place`, `make cfa_eco1-route`, `make cfa_eco1-final` | the ECO on 1.0's final top: new cells placed and the new path timed, incremental route, fill, GDS, netlist and SPEF in `build/cfa_eco1` |
 | `make cfa_eco1-own-checks` | check-flat, check-clock, check-scan and the four-state run on the ECO, results in `build/cfa_eco1/own_checks.log` |
@@ -168,7 +174,7 @@ on the copy's synthesized netlist. It ends with a line `N passed, N failed`.
 | `make check-scan` | shift through all 4 slice chains and the top's 12 chains on the placed netlists |
 | `python3 tests/gen_cases.py` | the bench's cases, from the reference model |
 | `make cfa-grt-parasitics` | the top's netlist and global-route parasitics, for check-clock before detailed routing (`FLAT_TOP_NETLIST`, `FLAT_TOP_SPEF`) |
-| `make handoff`, `make handoff-1.0` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC, the edge pin order and a manifest, for release 1.1 in `build/handoff/1.1` (the ECO's top) or for 1.0 in `build/handoff/1.0` |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC, the edge pin order and a manifest, for release 1.2 in `build/handoff/1.2` (the spare slice and top, with both spare reports), for 1.1 in `build/handoff/1.1` (the ECO's top) or for 1.0 in `build/handoff/1.0` |
 | `make edge-pins`, `make bus-plan-tables` | the edge pin order from the top's database, and the bus plan's slack tables from check-flat's report |
 | `tclsh formal/run.tcl` | the proofs of the latency bounds and of the equivalent mutants (sby with z3) |
 
@@ -179,13 +185,13 @@ on the copy's synthesized netlist. It ends with a line `N passed, N failed`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file; `cfa_pkg.sv` holds sizes and formats |
-| `eco/` | release 1.1's patches of the RTL and tests, applied to a copy by make |
+| `eco/` | release 1.1's patches of the RTL and tests and release 1.2's test patch, applied to a copy by make |
 | `tb/` | the top-level testbench, the slice's own bench and the project's models of the two SRAM macros |
-| `tests/` | the case generator and the generated cases |
+| `tests/` | the case generator, the generated cases and the faults that the sign-off plants (`tests/faults/`) |
 | `model/` | the Python reference model and its self-test |
 | `formal/` | proofs (sby) of the latency bounds and of two equivalent mutants |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library, stage scripts (ECO included), each level's setup, floorplan, grid and clock scripts, flat checks and hand-off scripts; `flow/eco1/` holds release 1.1's ECO stages and their checks |
+| `flow/` | the Tcl flow library, stage scripts (ECO included), each level's setup, floorplan, grid and clock scripts, flat checks and hand-off scripts; `flow/eco1/` holds release 1.1's ECO stages and their checks, `flow/eco2/` release 1.2's spare stages, spare report and checks |
 | `signoff/` | sign-off configurations and limits, and the list of open items |
 | `doc/` | specification, interface, bus plan, integration notes, review table |
 | `runs/` | the table of runs, their records, pictures and report excerpts |
