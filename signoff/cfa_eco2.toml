@@ -81,6 +81,13 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The 88 tie nets, and the released nets that the detailed router moves off the new cells' pins: a new cell's pins
+# need access from M2, where a released wire may pass over the fill that it replaces. Trial p2 moved 450 such nets,
+# and the bound leaves room for the router's other choices at another thread count.
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
 # Faults that only the bench's later reset checks catch, so that each is seen failing: ob_tvalid low at R1 but
 # reloaded at R2 in a mid-output reset, caught by the in-reset check of ob_tvalid at R2; and one stale beat offered two
 # edges after a reset ends, caught by the check of ob_tvalid before a new batch

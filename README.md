@@ -12,6 +12,56 @@ The picture is the routed top of release 1.0's release run r3: the four slices i
 as blocks), the band of top logic between their rows, and at the band's east end the record store's ten macros in
 two rows with the egress beside the east edge. Release 1.1's ECO adds five cells and does not change it visibly.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with spare gates and flip-flops in the base layers of both levels, so that a logic fix
+found after the masks are made changes only metal and via masks. A placement-preserving ECO on each level's
+signed-off routed database (`flow/eco2/`) adds groups of ten spare cells (inverter, NAND2, NOR2, AOI21, OAI21,
+XNOR2, AND2 for a flip-flop's synchronous reset, BUFx12f, the design's scan flip-flop SDFHx1 and an ICG) and two
+tie cells that hold every input low: 17 groups in the slice, one at each record word's accumulator registers and
+seven more, and 44 in the top's band, about 1% of each level's cells. Every standard cell lies within 20 um of a
+group. Each cell goes into the fill run nearest its group's grid point, no cell of the release moves, the clock tree
+is unchanged, and the tie nets are routed incrementally. The slice's abstract is unchanged and its timing models move
+by 0.82 ps at most, and the top is streamed with the spare slice's GDS. The RTL and the function are those of 1.1.
+Each level is signed off by its own configuration (`signoff/cfa_slice_eco2.toml`, `signoff/cfa_eco2.toml`) with the
+locked limits, a `[frozen]` table on its released database and goals on the frozen figures. The specification's
+section Spare cells gives the groups, their spread and how a fix uses them, the release notes
+(`doc/release_notes.rst`) the changes and the run record `runs/spares.rst` the trials.
+
+RELEASE_STATE
+
+![Spare groups of the top](runs/cfa_spares.png)
+
+The spare groups of the top (red squares over the band, the record store and the egress) and, below, of the slice,
+one in front of each record word's accumulate logic between the record macros and seven more (trial p2, equal to
+r6).
+
+![Spare groups of the slice](runs/cfa_slice_spares.png)
+
+TARGETS_TABLE
+
+### Open items of 1.2
+
+- The slice's route moved 181 released nets off the new cells' pins, so that 215 nets were rerouted with the 34 tie
+  nets, and it routed one of them again in full after DRT-1231 (p2, equal to r6). The added wires moved the slice's
+  timing models by 0.82 ps at most and most figures by 0.2 to 0.3 ps, within the comparison's 1% or 1 ps. A bar of
+  0.5 ps, the first one set, failed on one hold figure by 0.04 ps.
+- No fix has yet been made with a spare. The specification gives the cost of a spare in series (about 32 ps at SS),
+  the clock joins and the scan stitching that a fix needs (review rows E2-1 to E2-5). Six of word 0's accumulator
+  bits and the `ob_tready` path have less slack than that, so a fix there acts one stage earlier.
+- Unused spare flip-flops are off the scan chains. The scan-shift check and the flat clock check count them apart
+  by structure, so a used spare that is not stitched into a chain and joined to a leaf fails them.
+- Three of the bench's reset checks (a beat transferred at a reset edge, a beat transferred after a reset before any
+  batch, `ob_tvalid` rising during the clearing drain) can never fail first: the checks of `ob_tvalid`'s level sample
+  the same edge and are stricter. They stay in the bench, and the faults `tests/faults/tvalid_after_r1.patch` and
+  `beat_after_r1.patch` show the stricter checks failing, in the top's sign-off faults check.
+- `formal/slice_clear_reset` takes as given that the clearing drain clears every beat before a point or a batch's
+  drain uses it. That rests on the bench's reset cases and the gate-level runs. The mutant check still lists the
+  survivor, as it lists `u_drain_seq.active`, and each has its proof.
+- The open items of 1.1 and 1.0 below stand, except the mutant of `clear_valid_q` (now proved equivalent), the
+  later reset checks (now seen failing) and the repeated lines of the ECO scripts (now described in the project's
+  terms).
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one functional ECO on its routed top. `ob_tvalid` is reset from the `rst_n` pin at
@@ -68,9 +118,12 @@ project's checkout.
   alone.
 - The bench's later reset checks (no beat after R1, `ob_tvalid` low until a new batch's output) were never seen
   failing on a design, because the check at R1 trips first on the 1.0 RTL.
-- `duplicates` lists the ECO's finish script against 1.0's finish stage (GDS and extraction commands) and its
-  route script against 1.0's ECO stage (the second session after DRT-1231), since 1.0's stages stay as released, and
-  two runs of six lines that the ECO's own placement, route and finish scripts share.
+- Release 1.1's ECO scripts repeat lines of release 1.0's stages: `flow/eco1/finish.tcl` streams the GDS and
+  extracts with the same commands as `flow/stages/finish.tcl`, and `flow/eco1/route.tcl` starts a second session
+  after DRT-1231 as `flow/stages/eco.tcl` does, while the ECO's placement, route and finish scripts share the lines
+  that read the start database and its corners. Release 1.0's stages stay as released, so that make rebuilds its
+  databases byte for byte, and each ECO keeps its own copy. Release 1.2's spare scripts (`flow/eco2/`) repeat the same
+  finish, route and fill-run lines for the same reason.
 - In r5's sign-off of `cfa_eco1` two control mutants of 1.0's RTL survive: `u_slice1.reset_n_q` stuck at 1 for
   `clear_valid_q` (no proof, as in 1.0) and `u_drain_seq.active` stuck at 1 in `label_done`, which the project's proof
   `formal/drain_seq_idle` shows equivalent and which the check's own proof settled in e1 but not in r5. The mutant bar
