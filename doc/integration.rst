@@ -8,6 +8,8 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
+INTEGRATION_STATE
+
 Release 1.1 is signed off. It is release 1.0 with one functional ECO on the routed top, which resets ``ob_tvalid``
 from the ``rst_n`` pin at R1 (section Reset) and adds an AND gate and four repeaters across the band. The ports, the
 pins and their order, the outline, the placement of every cell of release 1.0, the clock tree and the slice are
@@ -836,6 +838,20 @@ the slew that reaches a slice input. In run t14k one ``BUFx3`` drove ``cfg_bound
 pin itself. The views stage therefore writes a ``max_transition`` on every input pin: the kit cells' 320 ps less the
 slew that the wire inside the slice adds up to the pin's loads (the tightest pin is 307 ps at SS on s18h). Your tools
 then hold each net into a slice to the limit of the cells behind it.
+
+Spare cells
+===========
+
+From release 1.2 the slice and the top carry spare groups in their base layers for later metal-only fixes: 17 groups
+in each slice copy and 44 in the top, each of an INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XNOR2x1, AND2x2, BUFx12f,
+SDFHx1 and ICGx3 (all LVT) with two TIELOx1 cells. You find them in the netlists as ``spare_<group>_<kind>`` with
+every input on a tie net ``spare_<group>_low<n>`` and no output connected, and in the hand-off's spare reports
+(``cfa_slice_spares.rpt``, ``cfa_spares.rpt``) with each group's place. They switch nothing and add leakage only,
+0.4 uW in each slice and 0.9 uW in the top at TT, so power, IR drop and timing at the ports are release 1.1's to the
+precision of the figures above. The slice's LEF abstract is unchanged, and its Liberty figures moved by 0.82 ps at
+most (``make cfa_slice_eco2-check-views``). Spare flip-flops are not on the scan chains, whose count and lengths are
+unchanged. Equivalence and LVS see the spares as cells that nothing reads. A fix that uses a spare follows the
+specification's section Spare cells, and its databases are checked again by the release's own checks.
 
 Open items
 ==========

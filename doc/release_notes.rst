@@ -2,6 +2,76 @@
 Olallieberry-CFA release notes
 ==============================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with spare gates and flip-flops in the base layers of both levels, so that a logic fix
+found after the masks are made changes only metal and via masks. A placement-preserving ECO on each level's
+signed-off routed database adds groups of ten spare cells and two tie cells: 17 groups in the slice, one in front of
+each record word's accumulate logic and seven more, and 44 in the top's band. No cell of the release moves, and the
+clock tree, the ports, the pins and the outline are unchanged. The top is streamed with the spare slice's GDS. The
+RTL, the function and the interface are those of release 1.1.
+
+.. list-table:: What release 1.2 changes
+   :header-rows: 1
+
+   * - Part
+     - Change
+   * - layout
+     - ``flow/eco2/``: the groups placed in fill by query (``spares.tcl`` holds the cells and the spacing), tie nets
+       routed incrementally, fill, GDS, netlist and SPEF by ``make cfa_slice_eco2-final`` and ``make
+       cfa_eco2-final``, and the spare slice's views from a copy without the spares
+   * - tests
+     - ``eco/cfa_eco2/02_scan_spares.patch``: the scan-shift check counts spare flip-flops apart by structure. The
+       flat clock check counts spare flip-flops and clock gates apart too. ``tests/faults/`` holds two faults that only
+       the bench's later reset checks catch
+   * - sign-off
+     - ``signoff/cfa_slice_eco2.toml`` and ``signoff/cfa_eco2.toml`` with the locked limits, release 1.1's design,
+       bench and synthesis, a frozen table on the level's released database and goals on the frozen figures. The top's
+       levels check reads the spare slice's run
+   * - own checks
+     - ``make cfa_eco2-own-checks``: the four-state run, check-scan, check-flat and check-clock on the spare
+       databases, the views comparison and both spare reports
+   * - hand-off
+     - ``make handoff`` writes 1.2 into ``build/handoff/1.2`` with both spare reports. ``make handoff-1.1`` and ``make
+       handoff-1.0`` write the earlier releases
+
+Spares by level
+---------------
+
+.. list-table:: Spare groups (trial p2; r6's databases equal p2's where the release run says so)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells by type
+     - Share of cells
+     - Farthest standard cell from a group
+   * - ``cfa_slice``
+     - 17 (10 at the record words' accumulator registers, 7 from tiles)
+     - 17 each of INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XNOR2x1, AND2x2, BUFx12f, SDFHx1 and ICGx3, and 34
+       TIELOx1, 204 in all
+     - 1.23% of 16,567
+     - 17.1 um (limit 20)
+   * - ``cfa``
+     - 44 (22 × 2 tiles)
+     - 44 of each kind and 88 TIELOx1, 528 in all
+     - 1.01% of 52,061
+     - 14.6 um (limit 20)
+
+RELEASE_RUN_12
+
+Open items of 1.2
+-----------------
+
+The slice's route moved 181 released nets and the top's 450 off the new cells' pins, which moved the slice's timing
+models by 0.82 ps at most. No fix has yet been made with a spare, and the specification gives the cost of a spare in
+series, the clock joins and the scan stitching that one needs. Unused spare flip-flops are off the scan chains. Three
+of the bench's reset checks can never fail first, because stricter checks of ``ob_tvalid`` sample the same edge. The
+open items of 1.1 and 1.0 below stand otherwise, but for the mutant of ``clear_valid_q``, now proved equivalent, and
+the later reset checks, now seen failing.
+
+
 Release 1.1
 ===========
 

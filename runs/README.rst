@@ -717,10 +717,37 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - slice 0 after the ECO; top 0; ECO 0
      - 16,363 slice cells, 51,533 top cells
      - `eco1.rst`
+   * - p1
+     - 2dd0d47 to 550cafb, spare stages by hand on a copy of r5's build
+     - cfa_slice_eco2, cfa_eco2
+     - 14 slice groups and 44 top groups placed and the slice routed (188, 109, 16, 0 violations in 10 min 51 s);
+       the finish stopped on 336 open spare supply pins, and the tie nets' names clashed with their cells' in the
+       SPEF and the netlist; ``spares.rpt``: farthest cell 16.6 um (slice) and 14.7 um (top) at placement
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (slice)
+     - 168 and 528 spare cells
+   * - p2
+     - 13842f6 to b8e768d, spare stages by hand on a copy of r5's build
+     - cfa_slice_eco2, cfa_eco2
+     - 17 slice groups (one for each record word) and 44 top groups, routed, finished, slice views from a spare-free
+       copy; ``signoff run --record``: SIGNOFF PASS cfa_slice_eco2 (29 passed); cfa_eco2 passed every check but
+       record before its ``--record`` run; frozen: slice 204 added, 215 nets rerouted; top 528 added, 538 rerouted;
+       0 moved, resized or removed; own checks of 1.2 pass
+     - slice +8.3; top +14.3
+     - 0.0
+     - slice +4.6 (FF); top +3.7 (FF)
+     - 0
+     - slice 0 after a second route session (DRT-1231); top 0 after 8 iterations
+     - 16,567 slice cells, 52,061 top cells
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.
 
 `signoff.csv` is written by ``signoff run signoff/cfa_slice.toml --record`` and ``signoff run signoff/cfa.toml
---record`` on the databases of the release run r3, and by ``signoff run signoff/cfa_eco1.toml --record`` on trial e1's
-ECO database, and the record check compares later runs with it.
+--record`` on the databases of the release run r3, by ``signoff run signoff/cfa_eco1.toml --record`` on trial e1's
+ECO database, and by ``signoff run signoff/cfa_slice_eco2.toml --record`` and ``signoff run signoff/cfa_eco2.toml
+--record`` on trial p2's spare databases, and the record check compares later runs with it. The pictures with the
+spare groups marked are ``cfa_slice_spares.png`` and ``cfa_spares.png`` (p2).
