@@ -29,6 +29,21 @@ cfa_eco1,setup_slack_ns,0.014107
 cfa_eco1,synth_cells,48578
 cfa_eco1,timed_endpoints,33760
 cfa_eco1,wire_length_um,559938
+cfa_eco2,bench_cycles,18021
+cfa_eco2,bench_drain_cycles,668
+cfa_eco2,bench_points_per_kcycle,4000
+cfa_eco2,cell_area_um2,7549.33
+cfa_eco2,core_area_um2,60093.5
+cfa_eco2,die_area_um2,60093.5
+cfa_eco2,excepted_endpoints,0
+cfa_eco2,exceptions,2
+cfa_eco2,hold_slack_ns,0.003681
+cfa_eco2,period_ns,0.937
+cfa_eco2,power_mw,115.768
+cfa_eco2,setup_slack_ns,0.014316
+cfa_eco2,synth_cells,48578
+cfa_eco2,timed_endpoints,33760
+cfa_eco2,wire_length_um,560465
 cfa_slice,bench_cycles,18021
 cfa_slice,bench_drain_cycles,668
 cfa_slice,bench_points_per_kcycle,4000
