@@ -8,7 +8,14 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
-INTEGRATION_STATE
+Release 1.2 is signed off. It is release 1.1 with spare gates and flip-flops in the base layers of both levels
+(section Spare cells), added by a placement-preserving ECO on each level's routed database. The ports, the pins and
+their order, the outline, the placement of every cell of release 1.1 and the clock tree are unchanged, as each level's
+frozen check shows, and the slice's LEF abstract is unchanged. Its release run r6 gave ``SIGNOFF PASS
+cfa_slice_eco2`` (29 checks passed) and ``SIGNOFF PASS cfa_eco2`` (31), and release 1.2's own checks passed. The
+spare top has +14.3 ps of setup at SS and +3.7 ps of hold at FF, and the spare slice +8.3 ps and +4.6 ps. Every
+other figure below is release 1.1's or 1.0's, which the spares do not change unless a row or the section Spare cells
+says so.
 
 Release 1.1 is signed off. It is release 1.0 with one functional ECO on the routed top, which resets ``ob_tvalid``
 from the ``rst_n`` pin at R1 (section Reset) and adds an AND gate and four repeaters across the band. The ports, the

@@ -5,8 +5,8 @@ Olallieberry-CFA release notes
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with spare gates and flip-flops in the base layers of both levels, so that a logic fix
-found after the masks are made changes only metal and via masks. A placement-preserving ECO on each level's
+Release 1.2 is signed off (run r6). It is release 1.1 with spare gates and flip-flops in the base layers of both
+levels, so that a logic fix found after the masks are made changes only metal and via masks. A placement-preserving ECO on each level's
 signed-off routed database adds groups of ten spare cells and two tie cells: 17 groups in the slice, one in front of
 each record word's accumulate logic and seven more, and 44 in the top's band. No cell of the release moves, and the
 clock tree, the ports, the pins and the outline are unchanged. The top is streamed with the spare slice's GDS. The
@@ -59,7 +59,88 @@ Spares by level
      - 1.01% of 52,061
      - 14.6 um (limit 20)
 
-RELEASE_RUN_12
+You can repeat the release run from a clean checkout with an empty ``build/``:
+
+::
+
+   make -j2 signoff THREADS=8
+   make handoff THREADS=8
+
+r6 built release 1.2 from an empty ``build/`` in a clean clone at 8 threads, in three make invocations, because the
+spare stages were being written while release 1.0 and 1.1 were rebuilt:
+
+.. list-table:: Parts of the release run r6
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Time
+     - Built
+   * - ``make -j2 cfa_eco1-final cfa_slice-views_final macro-views``
+     - 713aada
+     - 02:23 to 05:56
+     - release 1.0's slice (to 03:36) and top (to 05:36), release 1.1's ECO (to 05:53)
+   * - ``make cfa_slice_eco2-views``, beside the first
+     - 241bdf8
+     - 04:33 to 05:06
+     - the slice's spare stages and views, with a second route session after DRT-1231
+   * - ``make -j2 signoff``, then ``make handoff``
+     - fff3c84, moved to 72a12c5 during the top's spare route
+     - 05:56 to 06:41, then the hand-off
+     - the slice's sign-off, release 1.1's copy and synthesis again (a new proof in ``formal/`` is among the copy's
+       sources), the top's spare stages (05:57 to 06:19), its sign-off and release 1.2's own checks, then the
+       hand-off
+
+The third found the slice's spare stages up to date by content. Between 241bdf8 and fff3c84 only documents,
+records, the proof, the goals and ``runs/signoff.csv`` changed, and the move to 72a12c5 added ``runs/signoff.csv``'s
+rows of ``cfa_eco2``, which no build stage reads. Release 1.0's and 1.1's databases equal r5's byte for byte, release
+1.1's synthesis too, and both spare databases equal trial p2's. The critical path took 1 h 13 min
+for the slice, 2 h for the top (56 min of it detailed routing and 31 min the timing ECO), 17 min for release 1.1's
+ECO, 22 min for the top's spare stages and 22 min for the top's sign-off, 4 h 18 min from the empty build to ``make
+signoff``'s end.
+
+.. list-table:: Results of the release run r6
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/cfa_slice_eco2.toml``
+     - ``SIGNOFF PASS cfa_slice_eco2: 29 passed``
+   * - ``signoff run signoff/cfa_eco2.toml``
+     - ``SIGNOFF PASS cfa_eco2: 31 passed``, the faults check catching both planted faults in the run ``reset``
+   * - own checks of 1.2 (four-state run, check-scan, check-flat, check-clock, views comparison, both spare reports)
+     - pass
+   * - ``make handoff`` (release 1.2)
+     - pass, manifest of commit 72a12c5 with a clean tree, with both spare reports
+
+.. list-table:: Figures of release 1.2 (run r6), with release 1.1's (r5)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - cells added, moved, resized, removed
+     - 204, 0, 0, 0
+     - 528, 0, 0, 0
+   * - nets rerouted (tie nets and released nets moved)
+     - 215 (34 and 181)
+     - 538 (88 and 450)
+   * - worst setup slack at SS, hold slack at FF (ps)
+     - +8.3, +4.6 (1.1: +8.6, +4.5)
+     - +14.3, +3.7 (1.1: +14.1, +3.6)
+   * - leakage at TT (mW)
+     - 1.3162 (1.1: 1.3158)
+     - 1.3615 (1.1: 1.3606)
+   * - static IR drop
+     - 0.98%, as 1.1
+     - 1.81%, as 1.1
+   * - clock skew and insertion across both levels at SS (ps)
+     - 82.9 and 506.9 (1.1: 82.8 and 506.8)
+     -
+   * - least bus-segment slack, flat extracted (ps)
+     - setup +9.4 (1.1: +10.4), hold +7.0 (as 1.1)
+     -
+
 
 Open items of 1.2
 -----------------

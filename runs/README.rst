@@ -742,6 +742,18 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0
      - slice 0 after a second route session (DRT-1231); top 0 after 8 iterations
      - 16,567 slice cells, 52,061 top cells
+   * - r6 (release run)
+     - 713aada, then 241bdf8 for the slice's spares and fff3c84 to 72a12c5 for ``make -j2 signoff``
+     - cfa_slice_eco2, cfa_eco2
+     - releases 1.0 and 1.1 from an empty build, then the spare stages and ``make -j2 signoff`` at 8 threads
+       (4 h 18 min in all), then ``make handoff``: SIGNOFF PASS cfa_slice_eco2 (29) and cfa_eco2 (31); the own checks
+       of 1.2 pass; 1.0's and 1.1's databases equal r5's and both spare databases equal p2's
+     - slice +8.3; top +14.3
+     - 0.0
+     - slice +4.6; top +3.7 (FF)
+     - 0
+     - slice 0 after a second route session; top 0
+     - 16,567 slice cells, 52,061 top cells
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.

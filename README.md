@@ -6,11 +6,12 @@ table that follows merge tokens, and accumulates a 640-bit moment record per lab
 end of a batch it drains the slices, sums and folds the records into their roots, and sends one record per obstacle
 on a 128-bit AXI4-Stream. It is built in ASAP7 for one 1.067 GHz clock (0.937 ns).
 
-![Routed top](runs/cfa_route.png)
+![Top with its spare groups](runs/cfa_spares.png)
 
-The picture is the routed top of release 1.0's release run r3: the four slices in the die's corners (dark red, drawn
-as blocks), the band of top logic between their rows, and at the band's east end the record store's ten macros in
-two rows with the egress beside the east edge. Release 1.1's ECO adds five cells and does not change it visibly.
+The picture is release 1.2's routed top: the four slices in the die's corners (dark red, drawn as blocks), the band of
+top logic between their rows, and at the band's east end the record store's ten macros in two rows with the egress
+beside the east edge. The red squares mark the 44 spare groups. `runs/cfa_slice_spares.png` shows the slice's 17
+groups between and above its record macros, and `runs/cfa_route.png` the routed top of release 1.0 (run r3).
 
 ## Release 1.2
 
@@ -28,17 +29,37 @@ locked limits, a `[frozen]` table on its released database and goals on the froz
 section Spare cells gives the groups, their spread and how a fix uses them, the release notes
 (`doc/release_notes.rst`) the changes and the run record `runs/spares.rst` the trials.
 
-RELEASE_STATE
+**Release 1.2 is signed off.** Its release run r6 (`runs/spares.rst`) rebuilt releases 1.0 and 1.1 from an empty
+`build/` in a clean clone at 8 threads and then the spare stages, in three make invocations, since the spare stages
+were still being written when it started: `make -j2 cfa_eco1-final cfa_slice-views_final macro-views` at commit
+713aada (02:23 to 05:56), `make cfa_slice_eco2-views` at 241bdf8 beside it (04:33 to 05:06), and `make -j2 signoff`
+with `make handoff` at fff3c84 (05:56 to 06:41), whose checkout moved to 72a12c5 during the top's spare route, a
+change of `runs/signoff.csv` alone. It ended `SIGNOFF PASS cfa_slice_eco2: 29 passed` and `SIGNOFF PASS cfa_eco2: 31
+passed`, every own check of release 1.2 passed (the four-state run, check-scan, check-flat and check-clock on the
+spare databases, the views comparison and both spare reports), and `make handoff` wrote release 1.2. Release 1.0's
+and 1.1's databases equal r5's byte for byte and both spare databases equal trial p2's, whose records
+(`runs/excerpts/p2_*`) therefore stand for r6 too. The lock check is not applicable in that clone, which has no lock
+beside it, and passes in the project's checkout. The chain took 4 h 18 min on this machine (02:23 to 06:41), under
+five hours, most of it in release 1.0's top (2 h, with 56 min of detailed route and 31 min of timing ECO).
 
-![Spare groups of the top](runs/cfa_spares.png)
-
-The spare groups of the top (red squares over the band, the record store and the egress) and, below, of the slice,
-one in front of each record word's accumulate logic between the record macros and seven more (trial p2, equal to
-r6).
-
-![Spare groups of the slice](runs/cfa_slice_spares.png)
-
-TARGETS_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Spare cells per level | about 1% of the level's cells | slice 204 of 16,567 (1.23%), top 528 of 52,061 (1.01%) | r6 |
+| Spare cells by type, each level | inverter, NAND2, NOR2, AOI, OAI, XNOR, a buffer that drives across a slice, the design's flip-flop with its reset, a clock gate, with tie cells | per group one each of INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XNOR2x1, AND2x2 (reset), BUFx12f, SDFHx1, ICGx3 and two TIELOx1: 17 groups in the slice, 44 in the top | r6 |
+| Farthest standard cell from a group's centre | at most 20 um | slice 17.1 um, top 14.6 um; each record word has its own group | r6 (spare reports) |
+| A group's cells from its grid point | at most 10 um | slice 8.5 um (word 7's channel), top 6.5 um | r6 (spare reports) |
+| Cells added | slice at most 204, top at most 528 | 204 and 528 | r6 (frozen) |
+| Cells moved, resized, removed; ports, pins, pin order, outline, placement, clock tree | none | 0, 0, 0; all unchanged (the spare flip-flops and gates excepted from the clock-tree comparison, with their clocks tied low) | r6 (frozen) |
+| Nets rerouted | slice at most 300, top at most 800 | slice 215 (34 tie nets and 181 released nets), top 538 (88 and 450) | r6 (frozen) |
+| Slice abstract and timing as the top sees them | LEF unchanged, Liberty and clock views within 1% or 1 ps | LEF identical; 3,192 of 33,456 Liberty figures moved, by 0.82 ps at most; mean flip-flop clock arrival 0.2 to 0.3 ps earlier | r6 (`cfa_slice_eco2-check-views`) |
+| Slice setup and hold | not negative | +8.3 ps SS setup (1.1: +8.6), +22.4 ps SS and +4.6 ps FF hold (1.1: +21.4, +4.5) | r6 |
+| Top setup and hold | not negative | +14.3 ps SS setup (1.1: +14.1), +20.1 ps SS and +3.7 ps FF hold (1.1: +20.1, +3.6) | r6 |
+| Inter-level bus segments, flat extracted timing | not negative | least setup +9.4 ps (scan-in of `u_slice3`; 1.1: +10.4), least hold +7.0 ps (drain data of `u_slice1` at FF, as 1.1) | r6 (`cfa_eco2-check-flat`) |
+| Clock skew across both levels, insertion delay | at most 100 ps, under 595 ps | 82.9 ps and 506.9 ps at SS (1.1: 82.8 and 506.8); 112 spare flip-flops and 112 spare gates left out, clocks tied low | r6 (`cfa_eco2-check-clock`) |
+| Static IR drop | 1% slice, 2% top | slice 0.98%, top 1.81%, both as in 1.1 | r6 |
+| Leakage at TT | none set | slice 1.3162 mW (1.1: 1.3158), top 1.3615 mW (1.1: 1.3606); power 23.02 and 115.77 mW in all | r6 |
+| Scan chains | at most 700 flops, full scan | unchanged: slice 4 × 542, top 12 chains of 592 elements; 17 and 44 unused spare flip-flops off the chains, counted apart by check-scan | r6 (`cfa_eco2-check-scan`) |
+| Equivalence, LVS, DRC, routing | as release 1.1 | equiv and rtl pass with the spares unread; LVS, DRC and routing pass at both levels | r6 |
 
 ### Open items of 1.2
 
