@@ -76,6 +76,9 @@ five hours, most of it in release 1.0's top (2 h, with 56 min of detailed route 
   batch, `ob_tvalid` rising during the clearing drain) can never fail first: the checks of `ob_tvalid`'s level sample
   the same edge and are stricter. They stay in the bench, and the faults `tests/faults/tvalid_after_r1.patch` and
   `beat_after_r1.patch` show the stricter checks failing, in the top's sign-off faults check.
+- The scan-shift check and the flat clock check accept any flip-flop or clock gate whose inputs are all on tie nets
+  and whose outputs have no net, without comparing the count with the groups placed (they print 17 and 44, and 112
+  of each across both levels). A spare output on a net with no loads counts as connected and fails them.
 - `formal/slice_clear_reset` takes as given that the clearing drain clears every beat before a point or a batch's
   drain uses it. That rests on the bench's reset cases and the gate-level runs. The mutant check still lists the
   survivor, as it lists `u_drain_seq.active`, and each has its proof.
