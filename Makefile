@@ -12,6 +12,7 @@ include flow/eco1/eco1.mk
 include flow/eco1/checks.mk
 include flow/eco2/eco2.mk
 include flow/eco2/checks.mk
+include flow/1g2/grade.mk
 
 .PHONY: help ci
 help:

@@ -1,0 +1,7 @@
+# Top settings of the 1.2 GHz grade
+
+source flow/cfa/released_setup.tcl
+
+# Spare groups at placement, after the stations and the scan enable tree
+lappend place_scripts flow/1g2/spares.tcl
+source flow/1g2/spare_clocks.tcl

@@ -1,0 +1,13 @@
+# Stages of the 1.2 GHz grade, run in the grade's folder with the released stage rules
+
+override cfa_PERIOD := 833
+
+include flow/lib/stages.mk
+include flow/1g2/cfa_slice.mk
+include flow/cfa/block.mk
+include flow/flat/flat.mk
+
+# Every stage also follows the released settings under the grade's and the grade's own stage scripts
+G2_SCRIPTS := flow/1g2/spares.tcl flow/1g2/spare_clocks.tcl
+cfa_slice_SETUP += flow/cfa_slice/released_setup.tcl $(G2_SCRIPTS)
+cfa_SETUP += flow/cfa/released_setup.tcl $(G2_SCRIPTS)
