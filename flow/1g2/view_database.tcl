@@ -7,6 +7,11 @@ source flow/eco2/spares.tcl
 
 # Take out the spares and their tie nets. They have no path to a port and no clock, and the view script would count
 # each spare flip-flop's missing clock arrival into the mean arrival of the slice's flip-flops.
+foreach net [$block getNets] {
+  if {[string match $spare_prefix* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match $spare_prefix* [$inst getName]]} continue
@@ -17,7 +22,6 @@ foreach inst [$block getInsts] {
 set nets 0
 foreach net [$block getNets] {
   if {![string match $spare_prefix* [$net getName]]} continue
-  $net setDoNotTouch 0
   odb::dbNet_destroy $net
   incr nets
 }
