@@ -5,3 +5,12 @@ source flow/cfa/released_setup.tcl
 # Spare groups at placement, after the stations and the scan enable tree
 lappend place_scripts flow/1g2/spares.tcl
 source flow/1g2/spare_clocks.tcl
+source flow/1g2/scan.tcl
+
+# Power grid
+# The M9 and M8 straps carry no signals, so they are made wider and closer to hold the top's share of the static
+# drop to 1.8% with the grade's higher power. Release 1.2's straps of 1.6 um at 20 um (M8 at 10 um) gave 1.81%, all
+# of it at the slices' nodes, which draw their current through the M8 straps and the stacks down to their M5 straps.
+# Wider M8 straps cut the path along them, and the closer pitch adds a third more stacks onto each M5 strap.
+set mesh_width 2.0
+set mesh_pitch 15.0

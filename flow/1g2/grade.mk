@@ -6,7 +6,7 @@
 G2_DIR := $(BUILD)/1g2
 G2_PATCHES := $(sort $(wildcard eco/cfa_1g2/*.patch))
 G2_BLOCKS := cfa_slice cfa
-G2_FLOW_LINKS := lib stages flat handoff eco2 1g2 synth.tcl check_targets.tcl macro_liberty.py
+G2_FLOW_LINKS := lib stages flat handoff 1g2 synth.tcl check_targets.tcl macro_liberty.py
 
 # Patched copy of the sources: the released files with release 1.1's and 1.2's patches, then the grade's, in order
 $(G2_DIR)/src.sha: FORCE
@@ -23,12 +23,18 @@ $(G2_DIR)/patched: $(G2_DIR)/src.sha
 
 # Links of the grade's folder. Each level's folder links the released files, keeps the released settings as
 # released_setup.tcl and takes the grade's settings as setup.tcl. The functional constraints are the grade's and
-# the shift constraints the released ones, since scan shift stays at 200 MHz.
+# the shift constraints the released ones, since scan shift stays at 200 MHz. Release 1.2's spare scripts are linked
+# with the grade's spare settings in place of its own, which keep the grid points of the placement.
 .PHONY: 1g2-links
 1g2-links: $(G2_DIR)/patched
 	mkdir -p $(G2_DIR)/flow $(G2_DIR)/constraints
 	ln -sfn . $(G2_DIR)/build
 	for entry in $(G2_FLOW_LINKS); do ln -sfn $(CURDIR)/flow/$$entry $(G2_DIR)/flow/$$entry; done
+	if [ -L $(G2_DIR)/flow/eco2 ]; then rm $(G2_DIR)/flow/eco2; fi
+	mkdir -p $(G2_DIR)/flow/eco2
+	for file in flow/eco2/*; do ln -sfn $(CURDIR)/$$file $(G2_DIR)/$$file; done
+	ln -sfn $(CURDIR)/flow/eco2/spares.tcl $(G2_DIR)/flow/eco2/released_spares.tcl
+	ln -sfn $(CURDIR)/flow/1g2/spare_points.tcl $(G2_DIR)/flow/eco2/spares.tcl
 	for block in $(G2_BLOCKS); do \
 	  mkdir -p $(G2_DIR)/flow/$$block; \
 	  for file in flow/$$block/*; do ln -sfn $(CURDIR)/$$file $(G2_DIR)/$$file; done; \

@@ -2,6 +2,7 @@
 
 # Groups, grid points and ties as in release 1.2. Here the design is only globally placed and holds no fill, so
 # each cell goes to its grid point on the nearest row and the detailed placement of the stage legalizes it.
+set spare_record_points 1
 source flow/eco2/spares.tcl
 
 proc spare_row_fillers {} {

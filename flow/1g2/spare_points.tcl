@@ -1,0 +1,41 @@
+# Spare groups of the grade
+
+# Release 1.2's groups, with two changes. At placement a cell still farther than the reach less a margin from every
+# grid point gets a point of its own, since the port buffers along the south edge lie outside any tile of 40 cells
+# (63.3 um away in trial h1), and the margin leaves room for the moves of later stages. The points found at
+# placement are kept in the level's folder, and every later reader takes them from there, because the grid points of
+# the final layout would follow the cells that the clock tree and repair added.
+source flow/eco2/released_spares.tcl
+
+set spare_reach_margin 4.0
+set spare_points_file build/$design/spare_points.txt
+
+rename spare_all_points released_spare_all_points
+
+proc spare_all_points {level cells} {
+  if {![info exists ::spare_record_points]} {
+    if {![file readable $::spare_points_file]} {
+      error "spares: no grid points $::spare_points_file from the placement"
+    }
+    set channel [open $::spare_points_file]
+    set points [read -nonewline $channel]
+    close $channel
+    puts "spares: [llength $points] grid points from $::spare_points_file"
+    return $points
+  }
+
+  # Add a point at the farthest cell until every cell lies within the reach less the margin
+  set points [released_spare_all_points $level $cells]
+  set added 0
+  while {1} {
+    lassign [spare_farthest $cells $points] distance x y name
+    if {$distance <= $::spare_reach - $::spare_reach_margin} break
+    lappend points [spare_on_rows [list $x $y]]
+    incr added
+  }
+  puts "spares: $added points added for far cells"
+  set channel [open $::spare_points_file w]
+  puts $channel $points
+  close $channel
+  return $points
+}
