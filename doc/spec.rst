@@ -1244,6 +1244,118 @@ views number by number, within 1% or half a unit. The views are written by the r
 the final database without the spares (``flow/eco2/view_database.tcl``), because that script averages the clock
 arrival over every scan flip-flop and a spare flip-flop has none. The spares have no path to a port.
 
+1.2 GHz grade
+=============
+
+Release 2.0 is a grade of the block for a functional clock of 1.2 GHz (0.833 ns), the controller clock of the
+LPDDR5X-9600 memory controller. It has the function, the rate per cycle and the latencies in cycles of release 1.2,
+and the same outline and top edge pins, so that it drops into the same place in the chip. The grade is built from
+release 1.2's sources (release 1.0's RTL with release 1.1's patch) in a folder of its own, ``build/1g2``, which links
+the released stage scripts and takes its own constraints (``constraints/1g2``) and settings (``flow/1g2``). The
+released databases are never read or changed by it.
+
+Timing budget
+-------------
+
+The period is 104 ps shorter than release 1.x's. The uncertainty, derates and corners are unchanged. The top's port
+budgets stay at release 1.x's values in nanoseconds (375 ps from the DMA, 470 ps to the NoC bridge, 468 ps for reset
+and test), because they follow from the neighbours' own delays and wires. Inside the block that leaves 430 ps from a
+``pt_`` input and 335 ps from ``ob_tready`` or a scan input, less setup time. The slice's ports keep half the period
+on each side, 416 ps.
+
+Timed at 0.833 ns, release 1.2's routed layout fails in these classes (run h0, flat with extracted parasitics at SS):
+
+.. list-table:: Failing setup endpoints of release 1.2 at 0.833 ns
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+   * - Accumulate loop, each slice
+     - 65
+     - −95.7
+   * - Scan ports in the functional mode, into and out of the slices
+     - 26
+     - −94.6
+   * - Fold and record store
+     - 57
+     - −89.7
+   * - ``ob_tready``
+     - 141
+     - −86.1
+   * - Drain and reduction
+     - 182
+     - −83.3
+   * - Ingress batch count
+     - 97
+     - −83.3
+   * - Root table
+     - 16
+     - −32.8
+   * - Reset input
+     - 1
+     - −21.9
+   * - Egress
+     - 100
+     - −20.2
+   * - Products and bins, each slice
+     - 2
+     - −9.8
+
+No station segment between the top and a slice fails. Hold does not depend on the period, so hold is as in release
+1.2 (+3.7 ps at FF).
+
+Closure by class
+----------------
+
+Every class except the scan ports is logic that synthesis mapped for 937 ps. Each level is therefore synthesized
+again with a delay target of 833 ps, and the placement's repair may swap cells to SLVT on the paths that still fail.
+Synthesis maps LVT only, so SLVT stays on the critical paths and well under the cap of 35%. On the first placement of
+the grade (run h1), the slice met 0.833 ns with +4.0 ps and one SLVT cell before the tree, and its routed and
+extracted layout with +7.0 ps and 395 SLVT cells (2.3%). The top met it at placement on every class but the scan
+ports (−9.8 ps, from ``scan_in[24]`` into ``u_slice3``).
+
+The released scan stitching cuts one serpentine over the whole core into chains, so a chain may start or end up to
+150 um from its ports. In the functional mode a scan port has 335 ps to its first or last flip-flop, and the path
+into ``u_slice3`` crosses the die before it. The grade stitches each chain in a band of flip-flops of its own, out
+from the ports' side along the lower half of the band and back along the upper half (``flow/1g2/scan.tcl``), so that
+both ends of every chain lie beside the ports. The chains keep their count and length.
+
+``ob_tready`` already drives no clock-gate enable and no source select: the egress's three-entry buffer in front of
+the output register takes every beat, and ``ob_tready`` only loads the output register and advances the buffer. Its
+path is the port buffer, one gate and the load enable's tree to 139 registers, which the resynthesis and the repair
+shorten. A register slice on the output is not needed unless this class still fails after routing.
+
+The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. No RTL change is
+planned. A class that cannot close by implementation gets an RTL change, in the grade's patch folder
+``eco/cfa_1g2``, with its path report as the reason.
+
+Power grid of the grade
+-----------------------
+
+The slice's share of the 3% static drop is 1.2% and the top's 1.8%. The slice's grid is unchanged (0.98% in
+release 1.2). In release 1.2 the top's drop was 1.81%, all of it at the slices' nodes, which draw their current from
+the M9 straps through the M8 straps and the stacks down to the slices' M5 straps. The grade's power is higher, since
+the logic's switching power grows with the clock. The M8 and M9 straps carry no signals, so the grade widens them
+from 1.6 to 2.0 um and closes their pitch from 20 to 15 um (M8 from 10 to 7.5 um). That cuts the resistance along
+each M8 strap by a fifth and puts a third more stacks onto each M5 strap of a slice.
+
+Spare groups of the grade
+-------------------------
+
+The grade has release 1.2's spare groups, the same cells and tie cells with every input tied low, put in at
+placement rather than by an ECO (``flow/1g2/spares.tcl``). The grid points are found as in release 1.2 on the
+globally placed design, each cell goes to its point on the nearest row, and the stage's detailed placement legalizes
+it. A cell still farther than 16 um from every point gets a point of its own, because the top's port buffers along
+the south edge lie outside every tile of 40 cells. The points are kept in the level's folder
+(``build/1g2/<level>/spare_points.txt``), and the spare report checks each group against the point it was placed at.
+
+The released clock steps read every clock gate's gated net and average the clock arrival over every scan
+flip-flop, while a spare's clock pin is tied low and its gated output is open. Through those steps a spare clock gate
+holds a gated net of its own with no load and keeps its type, a tied clock pin is left out of the registers' mean and
+counts at that mean where one register is compared with it, and no spare pin gets a pad
+(``flow/1g2/spare_clocks.tcl``). The slice's views are written from a copy without the spares, as in release 1.2.
+
 Sizes and budgets
 =================
 

@@ -17,18 +17,22 @@ proc spare_place {inst x y} {
   set best {}
   foreach row [$::block getRows] {
     set row_box [$row getBBox]
-    set cost [expr {abs([$row_box yMin] + [$row_box dy] / 2 - $aim_y)}]
-    if {[$row_box xMin] > $aim_x || [$row_box xMax] < $aim_x + $width} continue
+    if {[$row_box dx] < $width} continue
+    set cost [expr {abs([$row_box yMin] + [$row_box dy] / 2 - $aim_y) + \
+      max(0, [$row_box xMin] - $aim_x) + max(0, $aim_x + $width - [$row_box xMax])}]
     if {![llength $best] || $cost < [lindex $best 0]} {
       set best [list $cost $row]
     }
   }
   if {![llength $best]} {
-    error "spares: no row under [$inst getName] at ($x, $y)"
+    error "spares: no row for [$inst getName] at ($x, $y)"
   }
+
+  # Keep the cell inside its row, on a site
   set row [lindex $best 1]
   set row_box [$row getBBox]
-  set origin [expr {[$row_box xMin] + (($aim_x - [$row_box xMin]) / $site) * $site}]
+  set origin [expr {min(max($aim_x, [$row_box xMin]), [$row_box xMax] - $width)}]
+  set origin [expr {[$row_box xMin] + (($origin - [$row_box xMin]) / $site) * $site}]
   $inst setOrient [$row getOrient]
   $inst setLocation $origin [$row_box yMin]
   $inst setPlacementStatus PLACED
