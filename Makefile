@@ -25,8 +25,10 @@ help:
 	@echo "make check-scan   shift through every chain of the placed slice and top"
 	@echo "make check-flat   flat setup and hold of both levels and every slice bus segment, SS and FF, both modes"
 	@echo "make check-clock   clock skew and insertion across both levels, SS, TT and FF"
-	@echo "make signoff   release 1.2: the databases it rests on, the spare groups of both levels, their sign-off and own checks"
-	@echo "make signoff-1.1 | signoff-1.0   the sign-offs and own checks of release 1.1 (with 1.0) or 1.0 alone"
+	@echo "make signoff   release 2.0, the 1.2 GHz grade: both levels in build/1g2, their sign-off and own checks"
+	@echo "make signoff-1.2 | signoff-1.1 | signoff-1.0   the sign-offs and own checks of an earlier release"
+	@echo "make 1g2-cfa_slice-STAGE | 1g2-cfa-STAGE   a stage of the grade, such as 1g2-cfa_slice-place or 1g2-cfa-final"
+	@echo "make 1g2-classes   failing setup endpoints by class at 0.833 ns (CLASS_SLICE, CLASS_TOP name the layouts)"
 	@echo "make cfa_slice_eco2-final | cfa_eco2-final | cfa_slice_eco2-views   the spare stages of release 1.2"
 	@echo "make cfa_eco1-src | cfa_eco1-synth | cfa_eco1-place | cfa_eco1-route | cfa_eco1-final   the ECO of 1.1"
 	@echo "make macro-views   the memories' Liberty for the sign-off's power (kit view without its placeholder power)"
@@ -121,8 +123,8 @@ own-checks-eco2: cfa_eco2-final cfa_slice_eco2-views cfa_eco2-src
 # Release 1.2: the databases of releases 1.0 and 1.1 that it rests on, the spare groups on both levels, their
 # sign-off and release 1.2's own checks. With make -j2 the slice's spare stages run beside the top's build. The
 # target fails at the end if either level or any check failed.
-.PHONY: signoff
-signoff: signoff-cfa_slice_eco2 signoff-cfa_eco2 own-checks-eco2
+.PHONY: signoff-1.2
+signoff-1.2: signoff-cfa_slice_eco2 signoff-cfa_eco2 own-checks-eco2
 	@failed=""; \
 	for config in cfa_slice_eco2 cfa_eco2; do \
 	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
@@ -130,5 +132,5 @@ signoff: signoff-cfa_slice_eco2 signoff-cfa_eco2 own-checks-eco2
 	for check in $(ECO2_OWN_CHECKS); do \
 	  grep -qx "$$check pass" $(ECO2_DIR)/own_checks.log || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both sign-offs of release 1.2 pass and every own check of release 1.2 passes"
+	if [ -n "$$failed" ]; then echo "signoff-1.2: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff-1.2: both sign-offs of release 1.2 pass and every own check of release 1.2 passes"

@@ -66,3 +66,36 @@ CLASS_DIR ?= $(G2_DIR)/classes
 	  FLAT_TOP_NETLIST=$(abspath $(CLASS_TOP)).v FLAT_TOP_SPEF=$(abspath $(CLASS_TOP)).spef && \
 	  CLASS_LEVEL=slice CLASS_TAG=slice $(STA) flow/1g2/classes.tcl 2>&1 | tee $(abspath $(CLASS_DIR))/slice.log && \
 	  CLASS_LEVEL=flat CLASS_TAG=flat $(STA) flow/1g2/classes.tcl 2>&1 | tee $(abspath $(CLASS_DIR))/flat.log
+
+# Sign-off of the grade's levels. The slice's final views are built first, so that the top's stages and the slice's
+# sign-off can run side by side under make -j2. The top's levels check reads the grade slice's own run.
+.PHONY: signoff-cfa_slice_1g2 signoff-cfa_1g2 own-checks-1g2 signoff
+1g2-cfa-final: 1g2-cfa_slice-views_final
+
+signoff-cfa_slice_1g2: 1g2-cfa_slice-views_final macro-views
+	@echo "signoff: cfa_slice_1g2"
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/cfa_slice_1g2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfa_slice_1g2 2>&1 \
+	  | tee $(BUILD)/signoff_cfa_slice_1g2.log || true
+
+signoff-cfa_1g2: 1g2-cfa-final macro-views signoff-cfa_slice_1g2
+	@echo "signoff: cfa_1g2"
+	signoff run signoff/cfa_1g2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfa_1g2 2>&1 | tee $(BUILD)/signoff_cfa_1g2.log || true
+
+# Own checks of the grade, after both sign-offs, whose static drop the IR split reads. A failed check does not stop
+# make; the signoff target reads each result from the grade's own log.
+own-checks-1g2: signoff-cfa_slice_1g2 signoff-cfa_1g2
+	-$(G2_MAKE) own-checks
+
+# Release 2.0: both levels of the grade from synthesis to GDS, their sign-off and the grade's own checks. The target
+# fails at the end if either level or any check failed.
+signoff: signoff-cfa_slice_1g2 signoff-cfa_1g2 own-checks-1g2
+	@failed=""; \
+	for config in cfa_slice_1g2 cfa_1g2; do \
+	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
+	done; \
+	[ -f $(G2_DIR)/own_checks.log ] || failed="$$failed own-checks"; \
+	if grep -q ' fail$$' $(G2_DIR)/own_checks.log 2>/dev/null; then \
+	  failed="$$failed $$(grep ' fail$$' $(G2_DIR)/own_checks.log | cut -d' ' -f1 | tr '\n' ' ')"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: both sign-offs of release 2.0 pass and every own check of the grade passes"

@@ -9,6 +9,9 @@ source flow/eco2/released_spares.tcl
 
 set spare_reach_margin 4.0
 set spare_points_file build/$design/spare_points.txt
+if {[info exists ::env(SPARE_POINTS)]} {
+  set spare_points_file $::env(SPARE_POINTS)
+}
 
 rename spare_all_points released_spare_all_points
 
@@ -18,7 +21,12 @@ proc spare_all_points {level cells} {
       error "spares: no grid points $::spare_points_file from the placement"
     }
     set channel [open $::spare_points_file]
-    set points [read -nonewline $channel]
+    set points [lmap line [split [read -nonewline $channel] \n] {
+      if {[llength $line] != 2} {
+        error "spares: $::spare_points_file holds a line that is no point: $line"
+      }
+      set line
+    }]
     close $channel
     puts "spares: [llength $points] grid points from $::spare_points_file"
     return $points
@@ -35,7 +43,9 @@ proc spare_all_points {level cells} {
   }
   puts "spares: $added points added for far cells"
   set channel [open $::spare_points_file w]
-  puts $channel $points
+  foreach point $points {
+    puts $channel [format "%.3f %.3f" {*}$point]
+  }
   close $channel
   return $points
 }

@@ -6,6 +6,12 @@ include flow/lib/stages.mk
 include flow/1g2/cfa_slice.mk
 include flow/cfa/block.mk
 include flow/flat/flat.mk
+include flow/1g2/checks.mk
+
+# Hand-off of release 2.0 from this folder
+G2_WORKSPACE := 1
+HANDOFF_RELEASE := 2.0
+include flow/handoff/handoff.mk
 
 # Every stage also follows the released settings under the grade's and the grade's own stage scripts
 G2_SCRIPTS := flow/1g2/spares.tcl flow/1g2/spare_clocks.tcl flow/1g2/spare_points.tcl flow/1g2/scan.tcl

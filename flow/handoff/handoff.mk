@@ -1,11 +1,12 @@
 # Hand-off views of both levels, bus plan tables and edge pin order
 
-.PHONY: handoff handoff-1.0 handoff-1.1 bus-plan-tables edge-pins
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 bus-plan-tables edge-pins
 
 # Release to hand off, and the folders of each level's final files for it. Release 1.1 is the first functional ECO
 # on the routed top of 1.0 and keeps 1.0's slice. Release 1.2 adds spare groups to 1.0's slice and 1.1's top, and
-# hands off each level's spare report too.
-HANDOFF_RELEASE ?= 1.2
+# hands off each level's spare report too. Release 2.0, the 1.2 GHz grade, is handed off from the grade's folder,
+# where its constraints and views lie.
+HANDOFF_RELEASE ?= 2.0
 HANDOFF_TOP_DIR.1.0 := $(BUILD)/cfa
 HANDOFF_TOP_DIR.1.1 = $(ECO1_FINAL_DIR)
 HANDOFF_TOP_DIR.1.2 = $(ECO2_DIR)
@@ -17,6 +18,9 @@ HANDOFF_SLICE_DIR = $(HANDOFF_SLICE_DIR.$(HANDOFF_RELEASE))
 HANDOFF_SLICE_VIEWS.1.2 := ../cfa_slice_eco2/views_final
 HANDOFF_SLICE_VIEWS = $(or $(HANDOFF_SLICE_VIEWS.$(HANDOFF_RELEASE)),views_final)
 HANDOFF_SPARES.1.2 = $(ECO2_SLICE_DIR)/spares.rpt $(ECO2_DIR)/spares.rpt
+HANDOFF_TOP_DIR.2.0 := $(BUILD)/cfa
+HANDOFF_SLICE_DIR.2.0 := $(BUILD)/cfa_slice
+HANDOFF_SPARES.2.0 := $(BUILD)/cfa_slice/spares.rpt $(BUILD)/cfa/spares.rpt
 HANDOFF_SPARES = $(HANDOFF_SPARES.$(HANDOFF_RELEASE))
 HANDOFF_DIR ?= $(BUILD)/handoff/$(HANDOFF_RELEASE)
 
@@ -30,9 +34,14 @@ HANDOFF_SLICE = $(addprefix $(HANDOFF_SLICE_DIR)/,6_final.odb 6_final.gds 6_fina
 HANDOFF_TOP = $(addprefix $(HANDOFF_TOP_DIR)/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
 HANDOFF_SDC := $(foreach level,cfa_slice cfa,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 
-handoff-1.0 handoff-1.1: handoff-%:
+handoff-1.0 handoff-1.1 handoff-1.2: handoff-%:
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$*
 
+# Release 2.0 from the project's root goes to the grade's folder, and the manifest there reads the project's commit
+ifeq ($(HANDOFF_RELEASE)$(G2_WORKSPACE),2.0)
+handoff: 1g2-links
+	$(G2_MAKE) handoff HANDOFF_RELEASE=2.0 HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_GIT="GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)"
+else
 handoff:
 	@if [ -z "$(HANDOFF_TOP_DIR)" ]; then echo "handoff: no top database for release $(HANDOFF_RELEASE)"; \
 	  echo "handoff: FAIL"; exit 1; fi
@@ -80,9 +89,10 @@ handoff:
 	@if [ -n "$(HANDOFF_SPARES)" ]; then echo "handoff: spare reports"; \
 	  cp $(HANDOFF_SLICE_DIR)/spares.rpt $(HANDOFF_DIR)/cfa_slice/cfa_slice_spares.rpt; \
 	  cp $(HANDOFF_TOP_DIR)/spares.rpt $(HANDOFF_DIR)/cfa/cfa_spares.rpt; fi
-	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RELEASE) $(HANDOFF_TOP_DIR) "$(HANDOFF_RUN)" \
+	$(HANDOFF_GIT) tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RELEASE) $(HANDOFF_TOP_DIR) "$(HANDOFF_RUN)" \
 	  $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_SPARES)
 	@echo "handoff: PASS, release $(HANDOFF_RELEASE) in $(HANDOFF_DIR)"
+endif
 
 # Slack tables of the bus plan from a check-flat report; BUS_PLAN_RUN names the run that made it
 BUS_PLAN_RUN ?=
