@@ -754,6 +754,50 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0
      - slice 0 after a second route session; top 0
      - 16,567 slice cells, 52,061 top cells
+   * - h0
+     - 6e4adf2
+     - both
+     - release 1.2 (r6) timed at 0.833 ns, flat
+     - −95.7
+     - classes in h0_classes.txt
+     - +3.7 (1.2)
+     - 0
+     - 0
+     - as 1.2
+     - `grade.rst`
+   * - h1
+     - 81098a4
+     - ``cfa_slice``
+     - final, synthesis at 833 ps
+     - +7.0
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0 router
+     - 16,931 cells
+     - `grade.rst`
+   * - h1
+     - 81098a4
+     - ``cfa``
+     - placed on the placed slice views
+     - −9.8
+     - −25.2
+     - not run
+     - not run
+     - not run
+     - 47,816 cells
+     - `grade.rst`
+   * - h2
+     - 068cc13
+     - ``cfa_slice``
+     - final, chains at the ports
+     - −15.8
+     - −28.8
+     - not run
+     - 0
+     - 0 router
+     - spares 312
+     - `grade.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.

@@ -13,6 +13,34 @@ top logic between their rows, and at the band's east end the record store's ten 
 beside the east edge. The red squares mark the 44 spare groups. `runs/cfa_slice_spares.png` shows the slice's 17
 groups between and above its record macros, and `runs/cfa_route.png` the routed top of release 1.0 (run r3).
 
+## Release 2.0, the 1.2 GHz grade (in progress, not signed off)
+
+Release 2.0 is a grade of the block for a 1.2 GHz functional clock (0.833 ns), with release 1.2's function,
+latencies, outline and top edge pins. It is built in `build/1g2` from release 1.2's sources, with its own
+constraints (`constraints/1g2`), settings and scripts (`flow/1g2`) and links to the released stage scripts, so the
+released databases and their stamps are untouched. `make signoff` now builds and signs off the grade with its own
+checks, `make signoff-1.2` (and `-1.1`, `-1.0`) the earlier releases, and `make handoff` writes 2.0
+(`make handoff-1.2` for 1.2). The plan is in the specification's section "1.2 GHz grade", and the runs in
+`runs/grade.rst`.
+
+| Target (grade) | Measured | Run |
+|---|---|---|
+| Setup at SS, 0.833 ns, slice | +7.0 ps final (h1); −15.8 ps (h2) | h1, h2 |
+| Setup at SS, 0.833 ns, top | −9.8 ps at placement on the placed slice's views | h1 |
+| Hold at SS and FF | slice +4.5 ps (sign-off timing group, h1); top not run | h1 |
+| SLVT at most 35% | slice 2.3% (395 cells, 0.0107 of 1.316 mW leakage at TT); top not measured | h1 |
+| Function, rate, drain | bench, coverage, mutants pass on the grade's sources; 4,000 points per 1,000 cycles, 668 drain cycles | function run on 81098a4 |
+| Edge pins as release 1.2 | equal on the placed top (all 1,275 pin boxes) | h1 |
+| IR drop, clock tree, scan, spares, DRC, LVS | not run on a final grade layout | |
+| SIGNOFF PASS `cfa_slice_1g2`, `cfa_1g2` | not yet | |
+
+Release 1.2's layout misses 0.833 ns in eight path classes by up to 95.7 ps (run h0, `runs/excerpts/h0_classes.txt`).
+Synthesis at the grade's period closes most of them without RTL changes: the slice met 0.833 ns to its final layout
+in h1 with 2.3% SLVT. Open items of the grade, each in `signoff/pending`: the slice's port skew (46.0 of 41.65 ps in
+h1) and one slew pin in h1; the slice's setup in h2 (−15.8 ps, cause not yet found); no routed top yet, and the
+top's scan-port class at placement. The review of the grade's plan has not been recorded yet. Release 1.2 is
+unchanged and stays signed off by its own target; its inputs are unchanged byte for byte.
+
 ## Release 1.2
 
 Release 1.2 is release 1.1 with spare gates and flip-flops in the base layers of both levels, so that a logic fix
