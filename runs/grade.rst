@@ -68,8 +68,8 @@ the slew limit, the spare grid points are kept from the placement, with a point 
 and the top's M8 and M9 straps are 2.0 um at 15 um.
 
 The slice has 26 spare groups (312 cells, 1.8%), farthest cell 15.8 um. Its final setup is −15.8 ps at SS (TNS
-−28.8 ps), from ``g_word[2].u_word.take_hold`` to the accumulator, where h1 had +7.0 ps. The cause is not found yet.
-The run stopped with the top in its placement stage, because the session ended, so the top's tree, route, sign-off
+−28.8 ps), from ``g_word[2].u_word.take_hold`` to the accumulator, where h1 had +7.0 ps. The review traced it to the 0.7-quantile clock pads, which delay the loop's launch registers (design review G2-2).
+The top never left its placement stage, whose far-cell point loop does not end (design review G2-1), so the top's tree, route, sign-off
 and the grade's own checks have not run on h2.
 
 Not run yet

@@ -37,8 +37,8 @@ checks, `make signoff-1.2` (and `-1.1`, `-1.0`) the earlier releases, and `make 
 Release 1.2's layout misses 0.833 ns in eight path classes by up to 95.7 ps (run h0, `runs/excerpts/h0_classes.txt`).
 Synthesis at the grade's period closes most of them without RTL changes: the slice met 0.833 ns to its final layout
 in h1 with 2.3% SLVT. Open items of the grade, each in `signoff/pending`: the slice's port skew (46.0 of 41.65 ps in
-h1) and one slew pin in h1; the slice's setup in h2 (−15.8 ps, cause not yet found); no routed top yet, and the
-top's scan-port class at placement. The review of the grade's plan has not been recorded yet. Release 1.2 is
+h1) and one slew pin in h1; the slice's setup in h2 (−15.8 ps, from the 0.7-quantile clock pads, review G2-2); no routed top yet, and the
+top's scan-port class at placement. The review of the grade's plan found seven faults, none fixed yet (design review rows G2-1 to G2-7). Release 1.2 is
 unchanged and stays signed off by its own target; its inputs are unchanged byte for byte.
 
 ## Release 1.2
