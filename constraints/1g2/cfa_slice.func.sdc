@@ -44,4 +44,9 @@ set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 25 $station_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 416 [all_outputs]
+
+# The scan ports take their budget from the flat path. The top's own 468 ps of test budget and about 190 ps of route
+# from its west edge to the farthest slice (186.7 ps to u_slice3 in trial h1) leave the slice 145 ps of the period.
+set_input_delay {*}$outside -max 660 [get_ports scan_in*]
+set_output_delay {*}$outside -max 660 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -14,3 +14,11 @@ source flow/1g2/scan.tcl
 # Wider M8 straps cut the path along them, and the closer pitch adds a third more stacks onto each M5 strap.
 set mesh_width 2.0
 set mesh_pitch 15.0
+
+# Clock tree
+# Balance as released, then pad the port registers that still come more than 30 ps early. The capture registers of
+# ob_tready were clocked 80.4 ps ahead of the input delay's reference in release 1.2's layout, which costs that
+# port as much, while the released lead of one pad on the port registers stays.
+set clock_balance_script flow/1g2/port_clock.tcl
+set port_clock_balance {source flow/cfa/clock_balance.tcl}
+set port_clock_margin 30.0

@@ -25,9 +25,11 @@ if {[info exists ::env(PIN_TABLE_FAULT)] && $::env(PIN_TABLE_FAULT) ne ""} {
   puts "pin table: moved $::env(PIN_TABLE_FAULT) by 0.2 um"
 }
 
-# List every pin with its direction, layer, edge and box in um, by name
+# List every signal pin with its direction, layer, edge and box in um, by name. Supply pins follow the grid's
+# settings, which the grade changes at the top.
 set rows {}
 foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
       set edge [expr {[$box yMin] == [$die yMin] ? "south" : [$box xMax] == [$die xMax] ? "east" :

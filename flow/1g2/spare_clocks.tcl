@@ -85,3 +85,39 @@ proc centre_clock_gates {args} {
     $inst setDoNotTouch 1
   }
 }
+
+# The stage reports' clock arrivals leave the spares' tied clock pins out, which would give a mean of -inf
+if {[info commands released_report_clock_arrivals] eq ""} {
+  rename report_clock_arrivals released_report_clock_arrivals
+}
+
+proc report_clock_arrivals {stage} {
+  set offsets {}
+  foreach {master file} $::clock_block_views {
+    dict set offsets $master [lindex [block_clock $file] 0]
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match spare_* [get_full_name $cell]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+      error "report_clock_arrivals: no clock arrival at [get_full_name $pin]"
+    }
+    if {[dict exists $offsets $master]} {
+      set arrival [expr {$arrival + [dict get $offsets $master]}]
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set times [lmap entry $arrivals {lindex $entry 0}]
+  set lines [list [format "late clock arrival at %d sinks: mean %.1f, spread %.1f (spares left out)" \
+    [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {[lindex $times end] - [lindex $times 0]}]]]
+  lappend lines [format "  earliest %.1f at %s" {*}[lindex $arrivals 0]]
+  lappend lines [format "  latest %.1f at %s" {*}[lindex $arrivals end]]
+  set channel [open $::report_dir/$stage.rpt a]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}

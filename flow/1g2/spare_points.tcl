@@ -32,15 +32,33 @@ proc spare_all_points {level cells} {
     return $points
   }
 
-  # Add a point at the farthest cell until every cell lies within the reach less the margin
+  # Add a point at the farthest cell until every cell lies within the reach less the margin. A cell that global
+  # placement left off the rows, such as a port buffer over a hardened block, counts at the nearest place on a row,
+  # where legalization will put it. Adding points brings no cell farther, so only the far cells are searched again.
   set points [released_spare_all_points $level $cells]
+  set limit [expr {$::spare_reach - $::spare_reach_margin}]
+  set far {}
+  set moved 0
+  foreach cell $cells {
+    if {[lindex [spare_farthest [list $cell] $points] 0] <= $limit} continue
+    lassign $cell x y name
+    lassign [spare_on_rows [list $x $y]] row_x row_y
+    if {hypot($row_x - $x, $row_y - $y) > 0.01} {
+      incr moved
+    }
+    lappend far [list $row_x $row_y $name]
+  }
   set added 0
-  while {1} {
-    lassign [spare_farthest $cells $points] distance x y name
-    if {$distance <= $::spare_reach - $::spare_reach_margin} break
+  while {[llength $far]} {
+    lassign [spare_farthest $far $points] distance x y name
+    if {$distance <= $limit} break
+    if {$added >= [llength $far]} {
+      error "spares: far cell $name at ($x, $y) is still [format %.1f $distance] um from a group after $added points"
+    }
     lappend points [spare_on_rows [list $x $y]]
     incr added
   }
+  puts "spares: [llength $far] far cells, $moved of them counted on the rows"
   puts "spares: $added points added for far cells"
   set channel [open $::spare_points_file w]
   foreach point $points {
