@@ -1312,19 +1312,35 @@ Every class except the scan ports is logic that synthesis mapped for 937 ps. Eac
 again with a delay target of 833 ps, and the placement's repair may swap cells to SLVT on the paths that still fail.
 Synthesis maps LVT only, so SLVT stays on the critical paths and well under the cap of 35%. On the first placement of
 the grade (run h1), the slice met 0.833 ns with +4.0 ps and one SLVT cell before the tree, and its routed and
-extracted layout with +7.0 ps and 395 SLVT cells (2.3%). The top met it at placement on every class but the scan
-ports (−9.8 ps, from ``scan_in[24]`` into ``u_slice3``).
+extracted layout with +7.0 ps and 395 SLVT cells (2.3%). At placement the top then missed at the scan ports
+(−9.8 ps, from ``scan_in[24]`` into ``u_slice3``) and in the reduction (−6.2 ps, ``early_beat[3]`` to
+``sum_data[124]``). The reduction's sum is left to the repair of the later stages, which met it by run h3.
 
 The released scan stitching cuts one serpentine over the whole core into chains, so a chain may start or end up to
-150 um from its ports. In the functional mode a scan port has 335 ps to its first or last flip-flop, and the path
-into ``u_slice3`` crosses the die before it. The grade stitches each chain in a band of flip-flops of its own, out
-from the ports' side along the lower half of the band and back along the upper half (``flow/1g2/scan.tcl``), so that
-both ends of every chain lie beside the ports. The chains keep their count and length.
+150 um from its ports. In the functional mode a scan port of the top has 337 ps to its first or last flip-flop, and
+the path into ``u_slice3`` crosses the die first (186.7 ps in run h1). Both ends of every chain therefore lie beside
+its ports (``flow/1g2/scan.tcl``). The top's scan ports are spread along its west edge, so each of its chains takes a
+band of the flip-flops in y, out from the west along the lower half of the band and back along the upper half. The
+slice's scan ports sit together on its north edge, so each of its chains takes a sector of the flip-flops around
+them and walks one half of the sector outwards and the other half back, in rings of 5.4 um. The slice's scan ports
+are budgeted from the flat path: 468 ps at the top's pin and about 190 ps of route leave the slice 145 ps, so its
+scan inputs and outputs get 660 ps of external delay. The chains keep their count and length.
 
-``ob_tready`` already drives no clock-gate enable and no source select: the egress's three-entry buffer in front of
-the output register takes every beat, and ``ob_tready`` only loads the output register and advances the buffer. Its
-path is the port buffer, one gate and the load enable's tree to 139 registers, which the resynthesis and the repair
-shorten. A register slice on the output is not needed unless this class still fails after routing.
+Port registers must lie within 5% of the period of the mean clock arrival, 41.7 ps at 0.833 ns. In run h1 the
+slice's input registers ``in_x_q`` and ``in_y_q`` came 46.7 ps after the mean. Padding the early leaves up to the
+0.7 quantile instead of the median brought them closer, but it delayed the launch of the accumulate loop by four
+pads and cost the loop 15.8 ps (run h2). The slice therefore pads to the median as released, and then feeds every
+leaf whose port registers come more than 15 ps after the flip-flops' mean from the tree buffer within 30 um that
+brings them nearest the mean, timed in place (``flow/1g2/port_clock.tcl``). The leaves keep their other registers,
+so a loop register that shares a leaf with port registers moves with them.
+
+``ob_tready`` drives no clock-gate enable and no source select: the egress's three-entry buffer in front of the
+output register takes every beat, and ``ob_tready`` only loads the output register and advances the buffer. Its
+real limit was the clock: in release 1.2's layout its capture registers were clocked 80.4 ps ahead of the input
+delay's reference register, which leaves about 227 ps of the 335 ps for the port buffer, the pointer logic and the
+load enable's tree. After the released balance the top therefore pads every leaf whose port registers come more
+than 30 ps ahead of the flip-flops' mean, which keeps the released lead of one pad (22 ps) on the port registers.
+A register slice on the output is planned only if this class still fails after routing.
 
 The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. No RTL change is
 planned. A class that cannot close by implementation gets an RTL change, in the grade's patch folder
@@ -1347,7 +1363,8 @@ The grade has release 1.2's spare groups, the same cells and tie cells with ever
 placement rather than by an ECO (``flow/1g2/spares.tcl``). The grid points are found as in release 1.2 on the
 globally placed design, each cell goes to its point on the nearest row, and the stage's detailed placement legalizes
 it. A cell still farther than 16 um from every point gets a point of its own, because the top's port buffers along
-the south edge lie outside every tile of 40 cells. The points are kept in the level's folder
+the south edge lie outside every tile of 40 cells. Such a cell counts at the nearest place on a row, where
+legalization will put it, because global placement leaves the top's port buffers over the slices. The points are kept in the level's folder
 (``build/1g2/<level>/spare_points.txt``), and the spare report checks each group against the point it was placed at.
 
 The released clock steps read every clock gate's gated net and average the clock arrival over every scan

@@ -729,6 +729,7 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0
      - 0 (slice)
      - 168 and 528 spare cells
+     - `spares.rst`
    * - p2
      - 13842f6 to b8e768d, spare stages by hand on a copy of r5's build
      - cfa_slice_eco2, cfa_eco2
@@ -742,6 +743,7 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0
      - slice 0 after a second route session (DRT-1231); top 0 after 8 iterations
      - 16,567 slice cells, 52,061 top cells
+     - `spares.rst`
    * - r6 (release run)
      - 713aada, then 241bdf8 for the slice's spares and fff3c84 to 72a12c5 for ``make -j2 signoff``
      - cfa_slice_eco2, cfa_eco2
@@ -754,6 +756,7 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0
      - slice 0 after a second route session; top 0
      - 16,567 slice cells, 52,061 top cells
+     - `spares.rst`
    * - h0
      - 6e4adf2
      - both

@@ -101,9 +101,11 @@ dict for {name registers} $leaves {
   set inst [$block findInst $name]
   set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 
-  # Start above any pads in front of the leaf
+  # Start above any pads in front of the leaf, which can then feed no other input of the chain
+  set chain [list $inst]
   set feed [clock_driver [$input getNet]]
   while {$feed ne "NULL" && [string match clkpad_* [$feed getName]]} {
+    lappend chain $feed
     set input [$feed findITerm A]
     set feed [clock_driver [$input getNet]]
   }
@@ -111,7 +113,7 @@ dict for {name registers} $leaves {
   lassign [$inst getLocation] x y
   set nearby {}
   foreach buffer $tree_buffers {
-    if {$buffer eq $inst || [[$buffer findITerm Y] getNet] eq [$input getNet]} continue
+    if {$buffer in $chain || [[$buffer findITerm Y] getNet] eq [$input getNet]} continue
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance <= $reach} {
@@ -137,6 +139,12 @@ dict for {name registers} $leaves {
   puts [format "port clock: %s %.1f ps late with %d port registers, fed from %s, now %.1f ps from the mean" $name \
     $late [llength $registers] [$best_net getName] $best_error]
   incr moved
+}
+foreach inst $port_registers {
+  set arrival [released_pin_arrival $inst CLK]
+  if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+    error "port clock: no clock arrival at [$inst getName] after the moves"
+  }
 }
 puts [format "port clock: %d pads, %d leaves fed again, port registers at %.1f ps against the mean of %.1f ps" $padded \
   $moved [port_mean $port_registers] [register_mean]]

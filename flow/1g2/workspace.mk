@@ -15,5 +15,9 @@ include flow/handoff/handoff.mk
 
 # Every stage also follows the released settings under the grade's and the grade's own stage scripts
 G2_SCRIPTS := flow/1g2/spares.tcl flow/1g2/spare_clocks.tcl flow/1g2/spare_points.tcl flow/1g2/scan.tcl
-cfa_slice_SETUP += flow/cfa_slice/released_setup.tcl $(G2_SCRIPTS) flow/1g2/port_clock.tcl
-cfa_SETUP += flow/cfa/released_setup.tcl $(G2_SCRIPTS) flow/1g2/port_clock.tcl
+cfa_slice_SETUP += flow/cfa_slice/released_setup.tcl $(G2_SCRIPTS)
+cfa_SETUP += flow/cfa/released_setup.tcl $(G2_SCRIPTS)
+
+# The clock balance of both levels runs the grade's port clock script, and every later stage follows its stamp
+$(BUILD)/cfa_slice/4_2_balance.sha: private cfa_slice_SETUP += flow/1g2/port_clock.tcl
+$(BUILD)/cfa/4_2_balance.sha: private cfa_SETUP += flow/1g2/port_clock.tcl
