@@ -22,3 +22,4 @@ set mesh_pitch 15.0
 set clock_balance_script flow/1g2/port_clock.tcl
 set port_clock_balance {source flow/cfa/clock_balance.tcl}
 set port_clock_margin 30.0
+set port_clock_late_leaves 0

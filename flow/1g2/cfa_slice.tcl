@@ -16,6 +16,7 @@ set scan_order radial
 set clock_balance_script flow/1g2/port_clock.tcl
 set port_clock_balance {pad_leaves_to_quantile $clock_pad_quantile 3 {} $clock_macro_leads}
 set port_clock_margin 15.0
+set port_clock_late_leaves 20.0
 
 # ECO stage
 # Split every net within 20 ps of the slew limit, because one pin of trial h1 read 321.2 ps at sign-off against

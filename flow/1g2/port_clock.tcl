@@ -2,9 +2,110 @@
 
 set block [ord::get_db_block]
 
-# Balance the level's tree as released, then time it in place
+# Balance the level's tree as released
 eval $port_clock_balance
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc group_mean {registers} {
+  return [expr {[tcl::mathop::+ {*}[lmap inst $registers {pin_arrival $inst CLK}]] / [llength $registers]}]
+}
+
+# Clock input of a buffer or gate, above any pads in front of it, and the pads passed
+proc input_above_pads {inst} {
+  set chain [list $inst]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set feed [clock_driver [$input getNet]]
+  while {$feed ne "NULL" && [string match clkpad_* [$feed getName]]} {
+    lappend chain $feed
+    set input [$feed findITerm A]
+    set feed [clock_driver [$input getNet]]
+  }
+  return [list $input $chain]
+}
+
+# Feed a leaf from the free tree buffer within reach that brings its registers nearest the aim, timed in place for
+# the nearest few, and return the net chosen and the error left
+proc feed_leaf {inst registers aim reach_um} {
+  lassign [input_above_pads $inst] input chain
+  set reach [expr {$reach_um * [$::block getDbUnitsPerMicron]}]
+  lassign [$inst getLocation] x y
+  set nearby {}
+  foreach buffer $::tree_buffers {
+    if {$buffer in $chain || [[$buffer findITerm Y] getNet] eq [$input getNet]} continue
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance <= $reach} {
+      lappend nearby [list $distance $buffer]
+    }
+  }
+  set best_net [$input getNet]
+  set best_error [expr {abs([group_mean $registers] - $aim)}]
+  foreach entry [lrange [lsort -integer -index 0 $nearby] 0 7] {
+    set net [[[lindex $entry 1] findITerm Y] getNet]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([group_mean $registers] - $aim)}]
+    if {$error < $best_error} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best_net
+  estimate_parasitics -placement
+  return [list $best_net $best_error]
+}
+
+# Find the late leaves on the routed clock nets, where a long net shows its detours, and feed each from nearer the
+# root. A leaf is a buffer that drives only flip-flops and clock gates, and its registers are those behind it. The
+# new feed is timed in place, aimed at the leaf's arrival in place less its lateness on the routes. In run h3 one
+# leaf of the accumulate loop's launch registers hung 70 um from its driver, 64 ps after the mean once extracted.
+set tree_buffers [free_tree_buffers [[$block findBTerm clk] getNet]]
+set leaf_groups [dict create]
+if {$port_clock_late_leaves > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set driver [clock_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set driver [clock_driver [[$driver findITerm CLK] getNet]]
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend leaf_groups [$driver getName] $inst
+  }
+}
+set routed_mean [register_mean]
+set late_leaves {}
+dict for {name registers} $leaf_groups {
+  set inst [$block findInst $name]
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  set late [expr {[group_mean $registers] - $routed_mean}]
+  if {$leaf && $late > $port_clock_late_leaves} {
+    lappend late_leaves $name $late
+  }
+}
 estimate_parasitics -placement
+foreach {name late} $late_leaves {
+  set registers [dict get $leaf_groups $name]
+  set before [group_mean $registers]
+  lassign [feed_leaf [$block findInst $name] $registers [expr {$before - $late}] 60.0] net error
+  puts [format "port clock: leaf %s %.1f ps late on the routes with %d registers, fed from %s, %.1f ps from its aim" \
+    $name $late [llength $registers] [$net getName] $error]
+}
+puts "port clock: [expr {[llength $late_leaves] / 2}] late leaves on the routes"
 
 # Find the port registers: those that capture from an input or launch to an output through logic alone, the clock
 # and test ports aside
@@ -48,19 +149,6 @@ if {![llength $port_registers]} {
   error "port clock: no port registers found"
 }
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc port_mean {registers} {
-  return [expr {[tcl::mathop::+ {*}[lmap inst $registers {pin_arrival $inst CLK}]] / [llength $registers]}]
-}
-
 # Group them by the buffer or gate that drives their clock pins, and that cell's clock input
 set leaves [dict create]
 foreach inst $port_registers {
@@ -72,12 +160,12 @@ foreach inst $port_registers {
 }
 set mean [register_mean]
 puts [format "port clock: %d port registers on %d leaves, at %.1f ps against the flip-flops' mean of %.1f ps" \
-  [llength $port_registers] [dict size $leaves] [port_mean $port_registers] $mean]
+  [llength $port_registers] [dict size $leaves] [group_mean $port_registers] $mean]
 
 # Pad each leaf whose port registers come early by more than the margin, by whole pads
 set padded 0
 dict for {name registers} $leaves {
-  set early [expr {$mean - [port_mean $registers]}]
+  set early [expr {$mean - [group_mean $registers]}]
   if {$early <= $port_clock_margin} continue
   set inst [$block findInst $name]
   set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
@@ -90,54 +178,14 @@ dict for {name registers} $leaves {
 }
 estimate_parasitics -placement
 
-# Feed each leaf whose port registers come late by more than the margin from the free tree buffer within reach that
-# brings them nearest the mean, timed in place for the nearest few. Pads in front of the leaf stay in front of it.
-set tree_buffers [free_tree_buffers [[$block findBTerm clk] getNet]]
-set reach [expr {30.0 * [$block getDbUnitsPerMicron]}]
+# Feed each leaf whose port registers come late by more than the margin from nearer the root, aimed at the mean
 set moved 0
 dict for {name registers} $leaves {
-  set late [expr {[port_mean $registers] - $mean}]
+  set late [expr {[group_mean $registers] - $mean}]
   if {$late <= $port_clock_margin} continue
-  set inst [$block findInst $name]
-  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-
-  # Start above any pads in front of the leaf, which can then feed no other input of the chain
-  set chain [list $inst]
-  set feed [clock_driver [$input getNet]]
-  while {$feed ne "NULL" && [string match clkpad_* [$feed getName]]} {
-    lappend chain $feed
-    set input [$feed findITerm A]
-    set feed [clock_driver [$input getNet]]
-  }
-
-  lassign [$inst getLocation] x y
-  set nearby {}
-  foreach buffer $tree_buffers {
-    if {$buffer in $chain || [[$buffer findITerm Y] getNet] eq [$input getNet]} continue
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance <= $reach} {
-      lappend nearby [list $distance $buffer]
-    }
-  }
-  set best_net [$input getNet]
-  set best_error [expr {abs($late)}]
-  foreach entry [lrange [lsort -integer -index 0 $nearby] 0 7] {
-    set net [[[lindex $entry 1] findITerm Y] getNet]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set error [expr {abs([port_mean $registers] - $mean)}]
-    if {$error < $best_error} {
-      set best_net $net
-      set best_error $error
-    }
-  }
-  $input disconnect
-  $input connect $best_net
-  estimate_parasitics -placement
+  lassign [feed_leaf [$block findInst $name] $registers $mean 30.0] net error
   puts [format "port clock: %s %.1f ps late with %d port registers, fed from %s, now %.1f ps from the mean" $name \
-    $late [llength $registers] [$best_net getName] $best_error]
+    $late [llength $registers] [$net getName] $error]
   incr moved
 }
 foreach inst $port_registers {
@@ -147,4 +195,4 @@ foreach inst $port_registers {
   }
 }
 puts [format "port clock: %d pads, %d leaves fed again, port registers at %.1f ps against the mean of %.1f ps" $padded \
-  $moved [port_mean $port_registers] [register_mean]]
+  $moved [group_mean $port_registers] [register_mean]]
