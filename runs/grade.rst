@@ -72,6 +72,56 @@ The slice has 26 spare groups (312 cells, 1.8%), farthest cell 15.8 um. Its fina
 The top never left its placement stage, whose far-cell point loop does not end (design review G2-1), so the top's tree, route, sign-off
 and the grade's own checks have not run on h2.
 
+Run h3: the review's fixes (bef2b46, ba1ae2a)
+---------------------------------------------
+
+Changes: the slice pads to the median as released and then feeds each leaf whose port registers come more than
+15 ps late from nearer the root (``flow/1g2/port_clock.tcl``); the top pads port registers that come more than 30 ps
+early; the slice's chains run out and back in sectors around its scan pins, and its scan ports get 660 ps of external
+delay from the flat path; far spare cells count at the nearest row; the pin check compares signal pins only; the
+stage reports leave the spares' clock pins out.
+
+The first start of h3 stopped at the slice's global route: ``report_clock_arrivals: no clock arrival at
+bound_q[0]$_DFF_P_/CLK``. The port clock step had fed ``clkbuf_leaf_13_clk_regs``, a late leaf behind two pads,
+from the output of its own first pad, a loop with no arrival. The step now never offers a leaf its own pads and
+checks that every port register has an arrival afterwards (ba1ae2a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Setup (ps)
+     - Notes
+   * - slice, placed
+     - +10.0
+     - 27 spare groups (324 cells); 452 port registers found, 34 leaves fed again
+   * - slice, global route
+     - +11.3
+     - latest clock pin ``drain_select_q[0]`` 68.7 ps after the mean
+   * - slice, final
+     - −15.3 (TNS −175.4)
+     - every failing path starts at ``g_word[5].u_word.take_accumulator``
+   * - top, placed on the placed slice's views
+     - −2.3 (TNS −4.1)
+     - ``early_beat[2]`` to ``sum_data[124]``; the scan ports pass; 49 spare groups, the point search ends
+   * - top, placed on h3's final slice views
+     - +1.7
+     -
+
+The slice's failing paths all start at the loop's launch register ``take_accumulator`` of word 5, clocked at
+258.2 ps against a mean of 193.9 ps. Its leaf buffer hangs from ``clknet_2_2__leaf_clk_regs``, a level-two net of
+52 fF that the tree builder spread from x = 24.7 um to 143.0 um, and reaches it through 58.5 ps of wire at a slew of
+181.4 ps::
+
+     9   52.1   21.3   23.3  152.0 ^ clkbuf_2_2__f_clk_regs/Y (BUFx16f_ASAP7_75t_SL)
+               181.4   58.5  210.5 ^ clkbuf_leaf_30_clk_regs/A (BUFx8_ASAP7_75t_SL)
+     5    9.0   29.5   46.2  256.7 ^ clkbuf_leaf_30_clk_regs/Y (BUFx8_ASAP7_75t_SL)
+
+The estimates in place, on which the tree step feeds late leaves, do not show that net's detours. The balance step
+therefore also finds the leaves that come more than 20 ps late on the global routes of the clock nets and feeds
+each from nearer the root, aimed at its arrival in place less that lateness (93b4654). On h3's tree it moves 20
+leaves, among them the four western leaves of that net (``clkbuf_leaf_31_clk_regs`` and its splits).
+
 Not run yet
 -----------
 

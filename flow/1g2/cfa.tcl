@@ -20,6 +20,6 @@ set mesh_pitch 15.0
 # ob_tready were clocked 80.4 ps ahead of the input delay's reference in release 1.2's layout, which costs that
 # port as much, while the released lead of one pad on the port registers stays.
 set clock_balance_script flow/1g2/port_clock.tcl
-set port_clock_balance {source flow/cfa/clock_balance.tcl}
+set port_clock_balance {source flow/1g2/top_balance.tcl}
 set port_clock_margin 30.0
 set port_clock_late_leaves 0
