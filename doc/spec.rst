@@ -1334,12 +1334,20 @@ leaf whose port registers come more than 15 ps after the flip-flops' mean from t
 brings them nearest the mean, timed in place (``flow/1g2/port_clock.tcl``). The leaves keep their other registers,
 so a loop register that shares a leaf with port registers moves with them.
 
+Before that, the same step finds every leaf whose registers come more than 20 ps after the mean on the global
+routes of the clock nets, and feeds it from nearer the root, aimed at its arrival in place less that lateness. The
+tree step feeds late leaves on estimates in place, which do not show a long clock net's detours. In run h3 the
+launch register of word 5's accumulate loop hung from a level-two net of 52 fF that the tree builder had spread over
+118 um, and came 64 ps after the mean once extracted, which failed the loop by 15.3 ps.
+
 ``ob_tready`` drives no clock-gate enable and no source select: the egress's three-entry buffer in front of the
 output register takes every beat, and ``ob_tready`` only loads the output register and advances the buffer. Its
 real limit was the clock: in release 1.2's layout its capture registers were clocked 80.4 ps ahead of the input
 delay's reference register, which leaves about 227 ps of the 335 ps for the port buffer, the pointer logic and the
 load enable's tree. After the released balance the top therefore pads every leaf whose port registers come more
 than 30 ps ahead of the flip-flops' mean, which keeps the released lead of one pad (22 ps) on the port registers.
+The released balance looks up every flip-flop's clock driver, and a spare flip-flop's clock pin is tied low, so the
+grade runs it with the spares left out of that search (``flow/1g2/top_balance.tcl``).
 A register slice on the output is planned only if this class still fails after routing.
 
 The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. No RTL change is

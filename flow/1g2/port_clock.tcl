@@ -18,12 +18,13 @@ proc group_mean {registers} {
   return [expr {[tcl::mathop::+ {*}[lmap inst $registers {pin_arrival $inst CLK}]] / [llength $registers]}]
 }
 
-# Clock input of a buffer or gate, above any pads in front of it, and the pads passed
+# Clock input of a buffer or gate, above the pads in front of it that feed nothing else, and the pads passed. A pad
+# that feeds other cells too stays, since a new feed above it would move them as well, or even loop back below them.
 proc input_above_pads {inst} {
   set chain [list $inst]
   set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   set feed [clock_driver [$input getNet]]
-  while {$feed ne "NULL" && [string match clkpad_* [$feed getName]]} {
+  while {$feed ne "NULL" && [string match clkpad_* [$feed getName]] && [[$input getNet] getITermCount] == 2} {
     lappend chain $feed
     set input [$feed findITerm A]
     set feed [clock_driver [$input getNet]]
@@ -31,10 +32,23 @@ proc input_above_pads {inst} {
   return [list $input $chain]
 }
 
+# A leaf drives only flip-flops and clock gates, so no buffer lies below it
+proc is_leaf {inst} {
+  foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Feed a leaf from the free tree buffer within reach that brings its registers nearest the aim, timed in place for
 # the nearest few, and return the net chosen and the error left
 proc feed_leaf {inst registers aim reach_um} {
   lassign [input_above_pads $inst] input chain
+  if {![is_leaf $inst]} {
+    return [list [$input getNet] [expr {abs([group_mean $registers] - $aim)}]]
+  }
   set reach [expr {$reach_um * [$::block getDbUnitsPerMicron]}]
   lassign [$inst getLocation] x y
   set nearby {}
@@ -64,48 +78,6 @@ proc feed_leaf {inst registers aim reach_um} {
   estimate_parasitics -placement
   return [list $best_net $best_error]
 }
-
-# Find the late leaves on the routed clock nets, where a long net shows its detours, and feed each from nearer the
-# root. A leaf is a buffer that drives only flip-flops and clock gates, and its registers are those behind it. The
-# new feed is timed in place, aimed at the leaf's arrival in place less its lateness on the routes. In run h3 one
-# leaf of the accumulate loop's launch registers hung 70 um from its driver, 64 ps after the mean once extracted.
-set tree_buffers [free_tree_buffers [[$block findBTerm clk] getNet]]
-set leaf_groups [dict create]
-if {$port_clock_late_leaves > 0} {
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    set driver [clock_driver [[$inst findITerm CLK] getNet]]
-    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
-      set driver [clock_driver [[$driver findITerm CLK] getNet]]
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    dict lappend leaf_groups [$driver getName] $inst
-  }
-}
-set routed_mean [register_mean]
-set late_leaves {}
-dict for {name registers} $leaf_groups {
-  set inst [$block findInst $name]
-  set leaf 1
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 0
-    }
-  }
-  set late [expr {[group_mean $registers] - $routed_mean}]
-  if {$leaf && $late > $port_clock_late_leaves} {
-    lappend late_leaves $name $late
-  }
-}
-estimate_parasitics -placement
-foreach {name late} $late_leaves {
-  set registers [dict get $leaf_groups $name]
-  set before [group_mean $registers]
-  lassign [feed_leaf [$block findInst $name] $registers [expr {$before - $late}] 60.0] net error
-  puts [format "port clock: leaf %s %.1f ps late on the routes with %d registers, fed from %s, %.1f ps from its aim" \
-    $name $late [llength $registers] [$net getName] $error]
-}
-puts "port clock: [expr {[llength $late_leaves] / 2}] late leaves on the routes"
 
 # Find the port registers: those that capture from an input or launch to an output through logic alone, the clock
 # and test ports aside
@@ -149,50 +121,89 @@ if {![llength $port_registers]} {
   error "port clock: no port registers found"
 }
 
-# Group them by the buffer or gate that drives their clock pins, and that cell's clock input
+# Group them by the buffer or gate that drives their clock pins
 set leaves [dict create]
 foreach inst $port_registers {
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict lappend leaves [[$iterm getInst] getName] $inst
+  dict lappend leaves [[clock_driver [[$inst findITerm CLK] getNet]] getName] $inst
+}
+
+# Every leaf: a buffer that drives only flip-flops and clock gates, with the registers behind it
+set leaf_groups [dict create]
+if {$port_clock_late_leaves > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set driver [clock_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set driver [clock_driver [[$driver findITerm CLK] getNet]]
     }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend leaf_groups [$driver getName] $inst
   }
 }
-set mean [register_mean]
-puts [format "port clock: %d port registers on %d leaves, at %.1f ps against the flip-flops' mean of %.1f ps" \
-  [llength $port_registers] [dict size $leaves] [group_mean $port_registers] $mean]
 
-# Pad each leaf whose port registers come early by more than the margin, by whole pads
-set padded 0
-dict for {name registers} $leaves {
-  set early [expr {$mean - [group_mean $registers]}]
-  if {$early <= $port_clock_margin} continue
-  set inst [$block findInst $name]
-  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-  set count [expr {min(4, int(floor($early / $pad_delay + 0.5)))}]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_pad $input clkpad_port_$padded
-    incr padded
+# Measure on the global routes of the clock nets, which show a long net's detours that the estimates in place do not
+# (in run h3 a leaf of the accumulate loop's launch registers hung 70 um from its driver, 64 ps after the mean once
+# extracted, and the top's ob_tdata registers came 48 ps before it on the routes but not in place)
+set routed_mean [register_mean]
+set late_leaves {}
+dict for {name registers} $leaf_groups {
+  set late [expr {[group_mean $registers] - $routed_mean}]
+  if {[is_leaf [$block findInst $name]] && $late > $port_clock_late_leaves} {
+    dict set late_leaves $name $late
   }
-  puts [format "port clock: %s %.1f ps early with %d port registers, %d pads" $name $early [llength $registers] $count]
+}
+set port_offsets [dict create]
+dict for {name registers} $leaves {
+  dict set port_offsets $name [expr {[group_mean $registers] - $routed_mean}]
+}
+puts [format "port clock: %d port registers on %d leaves, at %.1f ps against the flip-flops' mean of %.1f ps on the routes" \
+  [llength $port_registers] [dict size $leaves] [group_mean $port_registers] $routed_mean]
+estimate_parasitics -placement
+set tree_buffers [free_tree_buffers [[$block findBTerm clk] getNet]]
+
+# Feed each late leaf from nearer the root, aimed at its arrival in place less its lateness on the routes
+dict for {name late} $late_leaves {
+  set registers [dict get $leaf_groups $name]
+  set aim [expr {[group_mean $registers] - $late}]
+  lassign [feed_leaf [$block findInst $name] $registers $aim 60.0] net error
+  puts [format "port clock: leaf %s %.1f ps late on the routes with %d registers, fed from %s, %.1f ps from its aim" \
+    $name $late [llength $registers] [$net getName] $error]
+}
+puts "port clock: [dict size $late_leaves] late leaves on the routes"
+
+# Pad each leaf whose port registers come early on the routes by more than the margin, by whole pads, and feed each
+# one that comes late by more than the margin from nearer the root
+set padded 0
+set moved 0
+dict for {name offset} $port_offsets {
+  if {[dict exists $late_leaves $name]} continue
+  set registers [dict get $leaves $name]
+  set inst [$block findInst $name]
+  if {-$offset > $port_clock_margin} {
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set count [expr {min(4, int(floor(-$offset / $pad_delay + 0.5)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_pad $input clkpad_port_$padded
+      incr padded
+    }
+    puts [format "port clock: %s %.1f ps early with %d port registers, %d pads" $name [expr {-$offset}] \
+      [llength $registers] $count]
+  } elseif {$offset > $port_clock_margin} {
+    set aim [expr {[group_mean $registers] - $offset}]
+    lassign [feed_leaf $inst $registers $aim 30.0] net error
+    puts [format "port clock: %s %.1f ps late with %d port registers, fed from %s, %.1f ps from its aim" $name \
+      $offset [llength $registers] [$net getName] $error]
+    incr moved
+  }
 }
 estimate_parasitics -placement
 
-# Feed each leaf whose port registers come late by more than the margin from nearer the root, aimed at the mean
-set moved 0
-dict for {name registers} $leaves {
-  set late [expr {[group_mean $registers] - $mean}]
-  if {$late <= $port_clock_margin} continue
-  lassign [feed_leaf [$block findInst $name] $registers $mean 30.0] net error
-  puts [format "port clock: %s %.1f ps late with %d port registers, fed from %s, now %.1f ps from the mean" $name \
-    $late [llength $registers] [$net getName] $error]
-  incr moved
-}
-foreach inst $port_registers {
+# Every flip-flop must still have a clock arrival, which a feed from below its own leaf would take away
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set arrival [released_pin_arrival $inst CLK]
   if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
     error "port clock: no clock arrival at [$inst getName] after the moves"
   }
 }
-puts [format "port clock: %d pads, %d leaves fed again, port registers at %.1f ps against the mean of %.1f ps" $padded \
-  $moved [group_mean $port_registers] [register_mean]]
+puts [format "port clock: %d pads, %d port leaves fed again" $padded $moved]
