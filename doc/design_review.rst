@@ -27,7 +27,7 @@ alone, and its sign-off rows from single sign-off checks run on copies of the tr
 
 Rows G2-1 to G2-7 come from the review of the 1.2 GHz grade's plan, worked through the specification's section on
 the grade, the grade's scripts and constraints, and the reports of trials h1 and h2, with short timing and grid
-sessions on release 1.2's top. None is fixed yet. Each row gives the fix that the grade takes next.
+sessions on release 1.2's top. Each row gives the grade's fix and the run that shows it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -457,35 +457,35 @@ sessions on release 1.2's top. None is fixed yet. Each row gives the fix that th
    * - G2-1
      - At the top's placement the spare points are found on the globally placed cells, and the port buffers still over ``u_slice0`` (``_46580_`` at 45.9, 0.8 um) move onto the band's rows 61.9 um away. The loop that adds a point for each far cell then adds the same point forever, and trial h2's top never left its placement stage.
      - high
-     - Find the far cells' points on legalized positions and stop with an error when a new point leaves its cell beyond reach.
-     - the spare stage on h1's global placement, with a time limit
+     - A far cell counts at the nearest place on a row, only the far cells are searched again, and the search stops with an error if it adds more points than there are far cells.
+     - run h3: the top's placement ends (775 far cells, 107 of them counted on the rows, 12 points added, 49 groups)
    * - G2-2
      - Padding the slice's early clock leaves to the 0.7 quantile delays the launch of the accumulate loop: in h2 ``take_hold`` of word 2 is clocked at 282.1 ps through four pads and ``accumulator[32]`` at 173.8 ps, so setup misses by 15.8 ps, and the slice's flip-flops spread over 112.5 ps.
      - high
-     - Pad to the median as released, and meet the port skew by aiming the input registers ``in_x_q`` and ``in_y_q`` alone, with the loop's registers kept at or ahead of their word.
-     - ``make check-clock`` and the loop class of ``make 1g2-classes``
+     - Pad to the median as released, then feed late port leaves from nearer the root (``flow/1g2/port_clock.tcl``). Run h3 then failed the loop by 15.3 ps through a launch leaf that the tree hung 70 um from its driver, so the step also feeds every leaf over 20 ps late on the routed clock nets, measured there and not in place.
+     - runs h3 and h4 (the slice's final setup and sign-off's port skew); ``make check-clock``
    * - G2-3
      - The slice's chains are cut in bands of y, so chain 0 starts 59.8 um and ends 57.8 um from the slice's scan pins, and the top already spends 186.7 ps from its west edge to ``u_slice3``\ 's pin. The slice's own scan budget (416 ps) never asks for the 150 ps left.
      - medium
-     - Cut the slice's bands by distance from its pin edge and budget its scan ports in the functional mode from the flat path.
-     - the scan class of ``make 1g2-classes`` on the routed grade
+     - The slice's chains take sectors around its scan pins (radial order), and its scan ports get 660 ps of external delay, the top's 468 ps and about 190 ps of route.
+     - run h3: the top's scan ports pass at placement; the slice's scan inputs are its thinnest paths at global route (+1.9 ps in h4)
    * - G2-4
      - ``ob_tready`` has about 227 ps, not 335 ps: its capture registers are clocked 80.4 ps ahead of the input delay's reference register, and the path through the port buffer, a hold buffer, the pointer logic and a fanout of 33 takes 310.3 ps.
      - medium
-     - Aim the capture registers at the reference, and prepare the RTL change in which ``ob_tready`` drives only the last select of precomputed pointer and load values.
-     - the ``ob_tready`` class of ``make 1g2-classes``
+     - Confirmed at trial h3's global route: the ``ob_tdata`` registers came 80.9 ps ahead of the reference (36 ps nominal, the rest the derates) and ``ob_tready`` missed by 32.3 ps. Their leaves get one pad more, since their outputs use about 100 ps of 335 ps. The RTL change stays in reserve.
+     - the top's next run (not run yet)
    * - G2-5
      - ``check-pins`` compares the supply pins too, and the grade's wider M8 and M9 straps at 15 um give other supply boxes, so the check fails a top whose signal pins are all unchanged.
      - medium
-     - Compare the signal pins only, and hold the supply pins to the grade's grid settings.
-     - ``check-pins`` and ``check-faults`` on the grade's top
+     - The pin table lists signal pins only, and release 1.2's table was generated again (``make 1g2-pin-reference``, 456 pins).
+     - ``check-pins`` and ``check-faults`` on the grade's final top (not run yet)
    * - G2-6
      - At placement the top also misses in the reduction (``early_beat[3]`` to ``sum_data[124]``, −6.2 ps, 11.1 ps of the −25.2 ps TNS) and at ``scan_out[11]``, not only at the scan ports as the specification says.
      - low
-     - Correct the text and plan the reduction's closure.
-     - the class table of the next placed top
+     - The specification's text is corrected. The reduction is left to the later stages' repair.
+     - run h3: the top placed at −2.3 ps, only in the reduction, and met it at global route
    * - G2-7
      - The stage reports give the clock mean as −inf, because ``report_clock_arrivals`` counts the spares' tied clock pins, which hid h2's spread of 112.5 ps.
      - low
-     - Leave tied clock pins out of that report too.
-     - the stage reports of the next trial
+     - The grade's report leaves the spares out and stops on any other pin with no arrival.
+     - run h3's stage reports (slice mean 206.2 ps at global route); the report also stopped h3's first start on a clock loop

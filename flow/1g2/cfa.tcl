@@ -16,10 +16,13 @@ set mesh_width 2.0
 set mesh_pitch 15.0
 
 # Clock tree
-# Balance as released, then pad the port registers that still come more than 30 ps early. The capture registers of
-# ob_tready were clocked 80.4 ps ahead of the input delay's reference in release 1.2's layout, which costs that
-# port as much, while the released lead of one pad on the port registers stays.
+# Balance as released, then pad the port registers that still come more than 30 ps early on the routed clock nets,
+# which keeps the released lead of one pad on the others. The output registers of the obstacle stream also capture
+# from ob_tready, whose input delay leaves 335 ps, and they came 80.9 ps ahead of the input delay's reference at
+# trial h3's global route (36 ps in nominal delay, the rest the derates), so ob_tready missed by 32.3 ps. Their
+# leaves get one pad more, because their outputs need only about 100 ps of their own 335 ps.
 set clock_balance_script flow/1g2/port_clock.tcl
 set port_clock_balance {source flow/1g2/top_balance.tcl}
 set port_clock_margin 30.0
 set port_clock_late_leaves 0
+set top_register_pads {{^ob_t} 1}

@@ -12,3 +12,23 @@ if {$first < 0 || [string first $line $released [expr {$first + 1}]] >= 0} {
 }
 set skip "  if \{\[string match spare_* \[\$inst getName\]\]\} \{\n    continue\n  \}\n"
 eval "[string range $released 0 [expr {$first - 1}]]$skip[string range $released $first end]"
+
+# Delay the leaves of the registers named in the settings by the pads given
+set named_pads 0
+foreach {pattern count} $top_register_pads {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || ![regexp $pattern [$inst getName]]} continue
+    set driver [feeding_cell [$inst findITerm CLK]]
+    if {$driver ne "NULL" && $driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  foreach driver $drivers {
+    for {set i 0} {$i < $count} {incr i} {
+      insert_pad [clock_input $driver] clkpad_named_$named_pads
+      incr named_pads
+    }
+  }
+  puts "top balance: [llength $drivers] leaves of registers named $pattern, $count pads each"
+}
