@@ -801,6 +801,39 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router
      - spares 312
      - `grade.rst`
+   * - h3
+     - bef2b46, ba1ae2a
+     - ``cfa_slice``
+     - final, the review's fixes
+     - −15.3
+     - −175.4
+     - not run
+     - 0
+     - 0 router
+     - 17,143 cells, spares 324
+     - `grade.rst`
+   * - h3 top
+     - 6a2853f (top scripts) on h3's slice
+     - ``cfa``
+     - global route, a trial
+     - −32.3 (``ob_tready``)
+     - −1,892
+     - not run
+     - 0
+     - not run
+     - 51,701 cells
+     - `grade.rst`
+   * - h4
+     - 38b0a79, sign-off at 0180b3d
+     - ``cfa_slice``
+     - final and sign-off
+     - +6.8
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0 router; DRC and LVS pass
+     - 17,206 cells, SLVT 2.9%, spares 324
+     - `grade.rst`, `excerpts/h4_slice_signoff.txt`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.

@@ -122,10 +122,73 @@ therefore also finds the leaves that come more than 20 ps late on the global rou
 each from nearer the root, aimed at its arrival in place less that lateness (93b4654). On h3's tree it moves 20
 leaves, among them the four western leaves of that net (``clkbuf_leaf_31_clk_regs`` and its splits).
 
+The top of h3 then ran on h3's final slice views (a trial: its slice fails, and its balance predates the fixes
+below). Its balance stage first stopped in the released top balance, whose leaf search read a spare flip-flop's tied
+clock pin (``invalid command name "NULL"``); the grade runs that script with the spares left out of the search
+(``flow/1g2/top_balance.tcl``, 6a2853f). At global route the top met every class but one: ``ob_tready`` missed by
+32.3 ps (TNS −1,892 ps) into the ``ob_tdata`` registers, whose clock came 80.9 ps ahead of the input delay's
+reference register, as the review had found (design review G2-4)::
+
+                      470.0  947.7 ^ input external delay
+                28.6    0.0  959.2 ^ hold10716/A (BUFx6f_ASAP7_75t_SL)
+                34.6    1.7 1020.4 ^ _66235_/B (NOR2x1_ASAP7_75t_L)
+               ...
+                            1207.7   data arrival time
+                25.2    0.1 1229.8 ^ ob_tdata[40]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                             -32.3   slack (VIOLATED)
+
+The gap is about 36 ps of nominal delay and the rest the 5% derates on the two branches. The balance's estimate had
+put those registers within 30 ps of the mean, so the port step did not pad them. Their outputs need about 100 ps of
+their 335 ps, so the top now gives their leaves one pad more (0180b3d).
+
+Run h4: late leaves on the routed clock nets (38b0a79, 0180b3d)
+---------------------------------------------------------------
+
+The slice's balance measures on the global routes of the clock nets before any estimate in place, and feeds every
+leaf over 20 ps late there from nearer the root. Its first start looped again (``no clock arrival at bound_q[136]``):
+a late leaf's walk above its pads passed a pad that also fed a level-two buffer, which was then fed from below
+itself. A pad that feeds other cells is now never passed, a buffer with buffers below it is never fed again, and
+every flip-flop must keep an arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice stage (h4)
+     - Setup (ps)
+     - Notes
+   * - global route
+     - +1.9
+     - the scan inputs are the thinnest paths; clock spread 97.0 ps
+   * - ECO stage
+     - −9.7 before, +7.2 after repair
+     - 0 router violations
+   * - final
+     - +6.8
+     - 17,206 cells, SLVT 492 (2.9%), RVT 2,300; 27 spare groups (324 cells, 1.9%)
+
+The 20 leaves fed on the routes included the four western leaves of h3's long level-two net. The slice took 51 min
+from the balance stage to its final views at 8 threads.
+
+Sign-off of the slice (h4)
+--------------------------
+
+``make signoff-cfa_slice_1g2`` on h4's slice (``runs/excerpts/h4_slice_signoff.txt``) passed 23 checks, among them
+bench, coverage, mutants, gate-level simulation, equivalence, DRC, LVS, setup (+6.8 ps) and hold (+2.4 ps). Slack and
+electrical failed only because their pending rows no longer had anything to cover, and the port skew is 15.5 ps at SS
+against 41.65 ps (46.0 ps in h1). Three items fail:
+
+- clocks: ``g_word[1].u_word.take_hold`` has a clock slew of 86.2 ps at TT, over 60 ps. The tree builder hung that
+  flip-flop directly on the level-two net ``clknet_2_0__leaf_clk_regs``, which in the final layout drives only it
+  and a dummy load, over 111 um from its driver at (112.7, 50.8) to (24.6, 27.8). The balance step feeds leaf
+  buffers away from such nets, and whether it left this one alone there is not yet traced.
+- ir: VSS drops 1.55% at ``clkbuf_macro_7`` (121.1, 34.0) against the slice's share of 1.2%, VDD 0.97%. Release 1.2's
+  slice had 0.94% on VSS at the same kind of cell, so the cause lies in the grade's layout. It has not been traced.
+- record: ``runs/signoff.csv`` has no row for the grade's slice yet.
+
 Not run yet
 -----------
 
-No routed top of the grade, no sign-off of either level in full, no flat timing, clock, scan, spare, pin, SLVT or IR
-check on a final grade layout, and no hand-off of 2.0. The function checks ran on the grade's sources
-(``signoff run signoff/cfa_1g2.toml --only lock,design,bench,coverage,mutants``): all passed, with 4,000 points per
-1,000 cycles and 668 drain cycles, and the one control survivor of release 1.x (``u_slice1.reset_n_q``).
+No routed top of the grade on a passing slice, so no sign-off of the top, no flat timing, clock, scan, spare, pin,
+SLVT or IR check on a final grade top, and no hand-off of 2.0. The top of run h4 (on h4's slice, with the extra pad on
+the ``ob_tdata`` leaves) was started but stopped before its route when this record was written. The slice's
+function checks passed in its sign-off (h4).

@@ -198,6 +198,24 @@ dict for {name offset} $port_offsets {
 }
 estimate_parasitics -placement
 
+# Give a pad of its own to every flip-flop that hangs directly on a buffer with buffers below it, farther than the
+# reach of a leaf, so that its clock pin sees a sharp edge. In run h4 the tree builder had put take_hold of word 1 on
+# a level-two net that, once its leaves were fed from elsewhere, ran 111 um to that one pin at 86.2 ps of slew (TT).
+set lone 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set driver [clock_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [is_leaf $driver]} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] dx dy
+  if {abs($x - $dx) + abs($y - $dy) <= 20.0 * [$block getDbUnitsPerMicron]} continue
+  insert_pad $iterm clkpad_lone_$lone
+  incr lone
+  puts "port clock: [$inst getName] hangs [expr {(abs($x - $dx) + abs($y - $dy)) / [$block getDbUnitsPerMicron]}] um from [$driver getName], one pad beside it"
+}
+estimate_parasitics -placement
+
 # Every flip-flop must still have a clock arrival, which a feed from below its own leaf would take away
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue

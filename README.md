@@ -25,21 +25,26 @@ checks, `make signoff-1.2` (and `-1.1`, `-1.0`) the earlier releases, and `make 
 
 | Target (grade) | Measured | Run |
 |---|---|---|
-| Setup at SS, 0.833 ns, slice | +7.0 ps final (h1); −15.8 ps (h2) | h1, h2 |
-| Setup at SS, 0.833 ns, top | −9.8 ps at placement on the placed slice's views | h1 |
-| Hold at SS and FF | slice +4.5 ps (sign-off timing group, h1); top not run | h1 |
-| SLVT at most 35% | slice 2.3% (395 cells, 0.0107 of 1.316 mW leakage at TT); top not measured | h1 |
-| Function, rate, drain | bench, coverage, mutants pass on the grade's sources; 4,000 points per 1,000 cycles, 668 drain cycles | function run on 81098a4 |
-| Edge pins as release 1.2 | equal on the placed top (all 1,275 pin boxes) | h1 |
-| IR drop, clock tree, scan, spares, DRC, LVS | not run on a final grade layout | |
-| SIGNOFF PASS `cfa_slice_1g2`, `cfa_1g2` | not yet | |
+| Setup at SS, 0.833 ns, slice | +6.8 ps final, sign-off setup +6.8 ps | h4 |
+| Hold at SS and FF, slice | +2.4 ps (sign-off) | h4 |
+| Port skew at port registers, slice (5%, 41.65 ps) | 15.5 ps at SS (46.0 ps in h1) | h4 |
+| Clock-pin slew at TT, slice (60 ps) | one pin at 86.2 ps, 2,167 of 2,168 within | h4 |
+| Static IR drop, slice share 1.2% | VDD 0.97%, VSS 1.55% | h4 |
+| SLVT at most 35%, slice | 492 of 17,206 cells (2.9%) | h4 |
+| Spare groups, slice | 27 groups, 324 cells (1.9%) | h4 |
+| Setup at SS, 0.833 ns, top | trial on h3's slice: +1.7 ps placed; at global route every class passes but `ob_tready` (−32.3 ps) | h3 |
+| Function, rate, drain | bench, coverage, mutants, gate-level simulation and equivalence pass on the grade's slice; 4,000 points per 1,000 cycles, 668 drain cycles | h4 (sign-off) |
+| Edge pins as release 1.2 | equal on the placed top (456 signal pins) | h1 |
+| DRC, LVS, slice | pass | h4 (sign-off) |
+| Top clock tree, IR, scan, spares, DRC, LVS | not run on a final grade top | |
+| SIGNOFF PASS `cfa_slice_1g2`, `cfa_1g2` | not yet: the slice fails on one clock-pin slew and VSS drop | h4 |
 
 Release 1.2's layout misses 0.833 ns in eight path classes by up to 95.7 ps (run h0, `runs/excerpts/h0_classes.txt`).
-Synthesis at the grade's period closes most of them without RTL changes: the slice met 0.833 ns to its final layout
-in h1 with 2.3% SLVT. Open items of the grade, each in `signoff/pending`: the slice's port skew (46.0 of 41.65 ps in
-h1) and one slew pin in h1; the slice's setup in h2 (−15.8 ps, from the 0.7-quantile clock pads, review G2-2); no routed top yet, and the
-top's scan-port class at placement. The review of the grade's plan found seven faults, none fixed yet (design review rows G2-1 to G2-7). Release 1.2 is
-unchanged and stays signed off by its own target; its inputs are unchanged byte for byte.
+Synthesis at the grade's period, the review's fixes and a clock balance that measures on the routed clock nets
+close the slice's timing, port skew and electrical checks (h4, `runs/excerpts/h4_slice_signoff.txt`). Open items,
+each in `signoff/pending`: one clock pin of the slice over the slew limit and the slice's VSS drop (1.55% of 1.2%)
+in h4, the record row, and a routed top on a passing slice. Release 1.2 is unchanged and stays signed off by its own
+target; its inputs are unchanged byte for byte.
 
 ## Release 1.2
 
