@@ -1338,7 +1338,9 @@ Before that, the same step finds every leaf whose registers come more than 20 ps
 routes of the clock nets, and feeds it from nearer the root, aimed at its arrival in place less that lateness. The
 tree step feeds late leaves on estimates in place, which do not show a long clock net's detours. In run h3 the
 launch register of word 5's accumulate loop hung from a level-two net of 52 fF that the tree builder had spread over
-118 um, and came 64 ps after the mean once extracted, which failed the loop by 15.3 ps.
+118 um, and came 64 ps after the mean once extracted, which failed the loop by 15.3 ps. Last, a flip-flop that hangs directly
+on a buffer with buffers below it, more than 20 um away, gets a pad beside it, so that its clock pin sees a sharp
+edge (86.2 ps of slew at TT on such a pin in run h4, against 60 ps).
 
 ``ob_tready`` drives no clock-gate enable and no source select: the egress's three-entry buffer in front of the
 output register takes every beat, and ``ob_tready`` only loads the output register and advances the buffer. Its
@@ -1347,8 +1349,14 @@ delay's reference register, which leaves about 227 ps of the 335 ps for the port
 load enable's tree. After the released balance the top therefore pads every leaf whose port registers come more
 than 30 ps ahead of the flip-flops' mean, which keeps the released lead of one pad (22 ps) on the port registers.
 The released balance looks up every flip-flop's clock driver, and a spare flip-flop's clock pin is tied low, so the
-grade runs it with the spares left out of that search (``flow/1g2/top_balance.tcl``).
-A register slice on the output is planned only if this class still fails after routing.
+grade runs it with the spares left out of that search (``flow/1g2/top_balance.tcl``). At global route of run h3's
+top the ``ob_tdata`` registers, which capture from ``ob_tready``, still came 80.9 ps ahead of the reference (36 ps
+of it nominal, the rest the derates) and the port missed by 32.3 ps, although the balance's own estimate had put
+them within 30 ps of the mean. One pad more on their leaves (run h4) cut the gap to 21 ps, but hold repair then put
+about 240 ps of buffers on the port's shared net, and the port missed by 152.7 ps. The clock cannot close this
+class, since the derates alone take about 45 ps of it and a later capture clock is paid back in hold buffers.
+``ob_tready`` therefore needs an RTL change in the grade's patch folder, in which it drives only the last select of
+precomputed pointer and load values (design review G2-4).
 
 The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. No RTL change is
 planned. A class that cannot close by implementation gets an RTL change, in the grade's patch folder

@@ -141,6 +141,10 @@ The gap is about 36 ps of nominal delay and the rest the 5% derates on the two b
 put those registers within 30 ps of the mean, so the port step did not pad them. Their outputs need about 100 ps of
 their 335 ps, so the top now gives their leaves one pad more (0180b3d).
 
+The trial's detailed route was stopped in its fifth iteration, with 45,523 violations after the first pass and
+13,373 after the fourth optimization, to free the cores for the slice. Release 1.0's top needed 21 iterations to
+reach none, so the grade's top route has not yet been judged.
+
 Run h4: late leaves on the routed clock nets (38b0a79, 0180b3d)
 ---------------------------------------------------------------
 
@@ -169,6 +173,20 @@ every flip-flop must keep an arrival.
 The 20 leaves fed on the routes included the four western leaves of h3's long level-two net. The slice took 51 min
 from the balance stage to its final views at 8 threads.
 
+The top of h4 ran on h4's final slice views with one pad more on the ``ob_tdata`` leaves (15 leaves). At global
+route it missed by 152.7 ps (TNS −13,043 ps), all at ``ob_tready``. The capture clock now came 21 ps ahead of the
+reference instead of 80.9 ps, but hold repair had put three buffers on the port's shared net, two of them driving 21
+and 60 loads (76.9 ps and 101.3 ps)::
+
+     2    2.9   22.4   36.7 1046.8 v hold12180/Y (BUFx2_ASAP7_75t_R)
+    21   21.5  128.0   76.9 1147.8 v hold12182/Y (BUFx2_ASAP7_75t_R)
+    60   43.5   82.5  101.3 1250.2 v hold12181/Y (BUFx8_ASAP7_75t_R)
+                             -152.7   slack (VIOLATED)
+
+The port's minimum input delay is 0 and the 5% derates act on both clock branches, so a later capture clock is paid
+back in hold. The pad was taken out again, and ``ob_tready`` needs the RTL change (design review G2-4). The run was
+stopped at its detailed route.
+
 Sign-off of the slice (h4)
 --------------------------
 
@@ -189,6 +207,5 @@ Not run yet
 -----------
 
 No routed top of the grade on a passing slice, so no sign-off of the top, no flat timing, clock, scan, spare, pin,
-SLVT or IR check on a final grade top, and no hand-off of 2.0. The top of run h4 (on h4's slice, with the extra pad on
-the ``ob_tdata`` leaves) was started but stopped before its route when this record was written. The slice's
+SLVT or IR check on a final grade top, and no hand-off of 2.0. The top of run h4 was stopped at its detailed route. The slice's
 function checks passed in its sign-off (h4).

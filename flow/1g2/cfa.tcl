@@ -17,12 +17,11 @@ set mesh_pitch 15.0
 
 # Clock tree
 # Balance as released, then pad the port registers that still come more than 30 ps early on the routed clock nets,
-# which keeps the released lead of one pad on the others. The output registers of the obstacle stream also capture
-# from ob_tready, whose input delay leaves 335 ps, and they came 80.9 ps ahead of the input delay's reference at
-# trial h3's global route (36 ps in nominal delay, the rest the derates), so ob_tready missed by 32.3 ps. Their
-# leaves get one pad more, because their outputs need only about 100 ps of their own 335 ps.
+# which keeps the released lead of one pad on the others. No leaf gets a pad by name: one pad more on the ob_tdata
+# leaves, which capture from ob_tready, made that port 152.7 ps worse at trial h4's global route, because hold repair
+# then put 240 ps of buffers on the port's shared net.
 set clock_balance_script flow/1g2/port_clock.tcl
 set port_clock_balance {source flow/1g2/top_balance.tcl}
 set port_clock_margin 30.0
 set port_clock_late_leaves 0
-set top_register_pads {{^ob_t} 1}
+set top_register_pads {}

@@ -32,7 +32,7 @@ checks, `make signoff-1.2` (and `-1.1`, `-1.0`) the earlier releases, and `make 
 | Static IR drop, slice share 1.2% | VDD 0.97%, VSS 1.55% | h4 |
 | SLVT at most 35%, slice | 492 of 17,206 cells (2.9%) | h4 |
 | Spare groups, slice | 27 groups, 324 cells (1.9%) | h4 |
-| Setup at SS, 0.833 ns, top | trial on h3's slice: +1.7 ps placed; at global route every class passes but `ob_tready` (−32.3 ps) | h3 |
+| Setup at SS, 0.833 ns, top | trials: +1.7 ps placed; at global route every class passes but `ob_tready` (−32.3 ps in h3, −152.7 ps in h4 with a clock pad that drew hold buffers onto the port's net) | h3, h4 |
 | Function, rate, drain | bench, coverage, mutants, gate-level simulation and equivalence pass on the grade's slice; 4,000 points per 1,000 cycles, 668 drain cycles | h4 (sign-off) |
 | Edge pins as release 1.2 | equal on the placed top (456 signal pins) | h1 |
 | DRC, LVS, slice | pass | h4 (sign-off) |
@@ -43,7 +43,7 @@ Release 1.2's layout misses 0.833 ns in eight path classes by up to 95.7 ps (run
 Synthesis at the grade's period, the review's fixes and a clock balance that measures on the routed clock nets
 close the slice's timing, port skew and electrical checks (h4, `runs/excerpts/h4_slice_signoff.txt`). Open items,
 each in `signoff/pending`: one clock pin of the slice over the slew limit and the slice's VSS drop (1.55% of 1.2%)
-in h4, the record row, and a routed top on a passing slice. Release 1.2 is unchanged and stays signed off by its own
+in h4, the record row, and a routed top on a passing slice, whose `ob_tready` class needs an RTL change (design review G2-4). Release 1.2 is unchanged and stays signed off by its own
 target; its inputs are unchanged byte for byte.
 
 ## Release 1.2
