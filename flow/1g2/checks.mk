@@ -1,6 +1,6 @@
 # Own checks of the grade, run in the grade's folder
 
-.PHONY: own-checks check-targets check-four-state check-scan check-spares check-pins check-slvt check-ir-split \
+.PHONY: own-checks check-targets check-four-state check-egress check-scan check-spares check-pins check-slvt check-ir-split \
   check-faults
 
 # Stop a check whose input is missing, naming it
@@ -21,6 +21,12 @@ check-targets:
 # The grade's RTL from an unknown state through reset
 check-four-state:
 	tclsh tests/four_state/run.tcl -rtl rtl -out four_state 2>&1 | tee four_state.log
+
+# The grade's egress, in which ob_tready only takes the last select, against release 1.2's: every register and output
+check-egress:
+	$(call require_inputs,$@,rtl/cfa_egress.sv rtl_1.2/cfa_egress.sv)
+	set -o pipefail; EGRESS_RELEASED=rtl_1.2 EGRESS_GRADE=rtl $(YOSYS) -c flow/1g2/egress_equivalence.tcl 2>&1 \
+	  | tee egress.log | grep -E '^egress|Found [0-9]+|ERROR'
 
 # Shift through every chain of both final netlists, with the copy's script, which counts the spare flip-flops apart
 check-scan:
@@ -57,7 +63,8 @@ check-ir-split:
 
 # Each own check above that the grade adds must fail on a damaged input: the pin comparison on the top with one pin
 # moved by 0.2 um, the spare report with one grid point moved by 20 um, the SLVT report at a cap of 1%, and the IR
-# split on a copy of the slice's sign-off report with 1.5% of drop
+# split on a copy of the slice's sign-off report with 1.5% of drop, and the egress proof on an egress that loads the
+# output register over a stalled beat
 check-faults:
 	$(call require_inputs,$@,cfa/6_final.odb cfa_slice/6_final.odb cfa_slice/spare_points.txt \
 	  $(SIGNOFF_DIR)/cfa_slice_1g2/report.json $(SIGNOFF_DIR)/cfa_1g2/report.json)
@@ -82,11 +89,18 @@ check-faults:
 	if python3 flow/1g2/ir_split.py faults/slice_report.json $(SIGNOFF_DIR)/cfa_1g2/report.json > faults/ir.log; then \
 	  echo "check-faults: the IR split passed 1.5% in the slice"; status=1; \
 	else echo "check-faults: IR split fails: $$(grep -m 1 'over' faults/ir.log)"; fi; \
+	rm -rf faults/egress_rtl; cp -r rtl faults/egress_rtl; \
+	sed -i 's/assign pop_stalled = !ob_tvalid && buffer_filled;/assign pop_stalled = buffer_filled;/' \
+	  faults/egress_rtl/cfa_egress.sv; \
+	if EGRESS_RELEASED=rtl_1.2 EGRESS_GRADE=faults/egress_rtl $(YOSYS) -c flow/1g2/egress_equivalence.tcl \
+	  > faults/egress.log 2>&1; then \
+	  echo "check-faults: the egress proof passed an egress that loads over a stalled beat"; status=1; \
+	else echo "check-faults: egress proof fails: $$(grep -m 1 'ERROR' faults/egress.log)"; fi; \
 	if [ $$status -ne 0 ]; then echo "check-faults: FAIL"; exit 1; fi; \
 	echo "check-faults: PASS, every grade check failed on its damaged input"
 
 # Run every check, record each result and fail at the end when one failed
-OWN_CHECKS := check-targets check-four-state check-scan check-flat check-clock check-spares check-pins check-slvt \
+OWN_CHECKS := check-targets check-four-state check-egress check-scan check-flat check-clock check-spares check-pins check-slvt \
   check-ir-split check-faults
 own-checks:
 	@: > own_checks.log; \

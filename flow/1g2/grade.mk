@@ -8,14 +8,21 @@ G2_PATCHES := $(sort $(wildcard eco/cfa_1g2/*.patch))
 G2_BLOCKS := cfa_slice cfa
 G2_FLOW_LINKS := lib stages flat handoff 1g2 synth.tcl check_targets.tcl macro_liberty.py
 
-# Patched copy of the sources: the released files with release 1.1's and 1.2's patches, then the grade's, in order
+# Patched copy of the sources: the released files with release 1.1's and 1.2's patches, then the grade's, in order.
+# Release 1.2's RTL is kept beside it in rtl_1.2 for the egress proof.
 $(G2_DIR)/src.sha: FORCE
 	$(call write_stamp,$@,$(ECO1_PATCHES) $(ECO2_PATCHES) $(G2_PATCHES) $(ECO1_SOURCES),)
 
 $(G2_DIR)/patched: $(G2_DIR)/src.sha
 	rm -rf $(addprefix $(G2_DIR)/,rtl tb model formal tests)
 	cp -r rtl tb model formal tests $(G2_DIR)/
-	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(G2_PATCHES); do \
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
+	  echo "1g2: apply $$patch"; \
+	  patch -d $(G2_DIR) -p1 --forward --batch --no-backup-if-mismatch < $$patch; \
+	done
+	rm -rf $(G2_DIR)/rtl_1.2
+	cp -r $(G2_DIR)/rtl $(G2_DIR)/rtl_1.2
+	for patch in $(G2_PATCHES); do \
 	  echo "1g2: apply $$patch"; \
 	  patch -d $(G2_DIR) -p1 --forward --batch --no-backup-if-mismatch < $$patch; \
 	done
