@@ -472,8 +472,8 @@ sessions on release 1.2's top. Each row gives the grade's fix and the run that s
    * - G2-4
      - ``ob_tready`` has about 227 ps, not 335 ps: its capture registers are clocked 80.4 ps ahead of the input delay's reference register, and the path through the port buffer, a hold buffer, the pointer logic and a fanout of 33 takes 310.3 ps.
      - medium
-     - Confirmed at trial h3's global route: the ``ob_tdata`` registers came 80.9 ps ahead of the reference (36 ps nominal, the rest the derates) and ``ob_tready`` missed by 32.3 ps. One pad more on their leaves (run h4) cut the gap to 21 ps but made hold repair add about 240 ps of buffers on the port's net (−152.7 ps), so the pad was taken out again and the class needs the RTL change.
-     - runs h3 and h4 (the top at global route); the RTL change is not written yet
+     - Confirmed at trial h3's global route: the ``ob_tdata`` registers came 80.9 ps ahead of the reference (36 ps nominal, the rest the derates) and ``ob_tready`` missed by 32.3 ps. One pad more on their leaves (run h4) cut the gap to 21 ps but made hold repair add about 240 ps of buffers on the port's net (−152.7 ps), so the pad was taken out again. The grade's egress decodes the next state of each of the 141 registers that ``ob_tready`` steers twice, for a ready and a stalled port, from registers alone, and the port takes only the last select (``eco/cfa_1g2``).
+     - runs h3 and h4 (the top at global route); ``check-egress`` (the grade's egress equals release 1.2's, and the check fails on an egress that loads over a stalled beat); the backpressure case with ``ob_tready`` in alternate cycles, which fails on that egress (at cycle 1,610, in the case's first part, so the alternate part's own catch was not isolated). The top's timing with the change is not measured yet
    * - G2-5
      - ``check-pins`` compares the supply pins too, and the grade's wider M8 and M9 straps at 15 um give other supply boxes, so the check fails a top whose signal pins are all unchanged.
      - medium

@@ -1355,12 +1355,18 @@ of it nominal, the rest the derates) and the port missed by 32.3 ps, although th
 them within 30 ps of the mean. One pad more on their leaves (run h4) cut the gap to 21 ps, but hold repair then put
 about 240 ps of buffers on the port's shared net, and the port missed by 152.7 ps. The clock cannot close this
 class, since the derates alone take about 45 ps of it and a later capture clock is paid back in hold buffers.
-``ob_tready`` therefore needs an RTL change in the grade's patch folder, in which it drives only the last select of
-precomputed pointer and load values (design review G2-4).
+``ob_tready`` therefore gets the grade's one RTL change (design review G2-4), the patch
+``eco/cfa_1g2/01_ob_tready_late_select.patch``. For each register that the port steers (the output register's
+valid, last, user and data, the buffer's head and count, and the status flag, 141 flip-flops), the egress decodes
+two next states from registers alone, one for a ready port and one for a stalled one, and ``ob_tready`` only takes
+the last select between them. The two next states are kept nets, so that synthesis cannot fold the port back into
+the pointer and data logic. The egress keeps its registers, its cycle behavior and its ports, which the egress proof
+(``check-egress``) shows against release 1.2's egress, net by net and register by register. The backpressure case
+gains a part with ``ob_tready`` high and low in alternate cycles.
 
-The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. No RTL change is
-planned. A class that cannot close by implementation gets an RTL change, in the grade's patch folder
-``eco/cfa_1g2``, with its path report as the reason.
+The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. A class that
+cannot close by implementation gets an RTL change, in the grade's patch folder ``eco/cfa_1g2``, with its path report
+as the reason.
 
 Power grid of the grade
 -----------------------
