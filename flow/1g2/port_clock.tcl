@@ -216,6 +216,64 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Move every clock buffer of the slice that lies more than 1.5 um past the last strap of its row, toward the macro
+# beside it, to 1 um inside that strap. Such a row end draws its current along the M1 and M2 rails to one via stack.
+# In run h6 a macro's clock buffer and a level-two buffer (37 uW each) sat on both sides of one VSS rail, 4.5 um past
+# the strap, and dropped 11 mV (1.58%). On h6's final layout with 27 buffers moved so, the flow's own drop analysis
+# read 0.64% on VSS against 1.60% as built, and 0.90% with the buffers left 1.5 um past the strap. The legalization
+# after this step puts them on free sites.
+if {$design eq "cfa_slice"} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {int(1.5 * $units)}]
+  set inside [expr {int(1.0 * $units)}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box getDY] > [$box getDX]} {
+          lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  if {[llength $straps] < 2} {
+    error "port clock: no M5 straps found on the supply nets"
+  }
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![string match clk* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set width [$box getDX]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$box yMin] < [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+      if {$center < [$row_box xMin] || $center > [$row_box xMax]} continue
+      set crossing [lmap x $straps {expr {$x >= [$row_box xMin] && $x <= [$row_box xMax] ? $x : [continue]}}]
+      if {$crossing eq ""} break
+      set first [lindex $crossing 0]
+      set last [lindex $crossing end]
+      set x [$box xMin]
+      if {$center > $last + $reach} {
+        set x [expr {$last - $inside - $width / 2}]
+      } elseif {$center < $first - $reach} {
+        set x [expr {$first + $inside - $width / 2}]
+      } else {
+        break
+      }
+      puts [format "port clock: %s %.2f um past the last strap of its row, moved to %.2f um" [$inst getName] \
+        [expr {max($center - $last, $first - $center) / double($units)}] [expr {$x / double($units)}]]
+      $inst setLocation $x [$box yMin]
+      incr pulled
+      break
+    }
+  }
+  puts "port clock: $pulled clock buffers moved to 1 um inside the last strap of their rows"
+}
+
 # Every flip-flop must still have a clock arrival, which a feed from below its own leaf would take away
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
