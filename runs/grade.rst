@@ -203,6 +203,74 @@ against 41.65 ps (46.0 ps in h1). Three items fail:
   slice had 0.94% on VSS at the same kind of cell, so the cause lies in the grade's layout. It has not been traced.
 - record: ``runs/signoff.csv`` has no row for the grade's slice yet.
 
+Run h5, lost
+------------
+
+Run h5 (b5b9fcc, the lone flip-flop pad) reached its final views, but the machine was replaced before its sign-off
+had been read, and its databases went with it. Run h6 repeats it on c8992b1, whose slice inputs are the same.
+
+Slice of run h6
+---------------
+
+``make signoff-cfa_slice_1g2 THREADS=8`` from an empty build took about 75 minutes to the final views. The balance padded
+the lone flip-flops, the ECO stage went from +1.6 to +6.9 ps at SS with two cells resized and one hold buffer, and
+the router ended with 0 violations. Sign-off passed 25 checks, clocks among them (no clock pin over the 60 ps slew
+limit). Two items stay open, the record row and the static drop::
+
+    fail drop/VSS: 1.5781 % (at most 1.2), 11 mV at clkbuf_macro_7 (121.068, 34.02)
+
+The voltage file of the sign-off run shows the cause. The drop rises by about 2.4 mV per um along the VSS rail at
+y = 34.02 um, from the last M5 strap of that row segment at x = 117.0 um to the row's end at x = 121.55 um, beside a
+macro. At that end sit ``clkbuf_macro_7`` and ``clkbuf_2_3__f_clk`` (37 uW each at TT), one in each of the two rows
+that share the rail, so 106 uA flows through 4.5 um of M1 and M2 rail to one via stack. VDD stays at 0.98%, since
+the two buffers use different VDD rails.
+
+The balance step now moves every clock buffer that lies more than 1.5 um past the last strap of its row to 1 um
+inside it (c7121aa). On h6's final layout, moved that way without routing, the flow's own drop analysis (OpenROAD's
+``analyze_power_grid`` with the flow's parasitics and default activity) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VSS drop
+     - VDD drop
+   * - h6 as built
+     - 1.60%
+     - 1.09%
+   * - 27 clock buffers left 1.5 um past the strap
+     - 0.90%
+     - 0.60%
+   * - 27 clock buffers 1 um inside the strap
+     - 0.64%
+     - 0.51%
+
+Run h8 reruns the slice from the balance stage with the move. Sign-off's own figure on it decides the row.
+
+Egress change and top of run h7
+-------------------------------
+
+The grade's egress (``eco/cfa_1g2``, fe4748b) decodes the next state of each register that ``ob_tready`` steers
+twice and lets the port take only the last select. The egress proof shows it equal to release 1.2's (3,682 matched
+nets and registers) and fails on an egress that loads over a stalled beat. The grade's function run passed bench
+(with the backpressure case's new part, ``ob_tready`` in alternate cycles), coverage and mutants, with 1.x's two
+control survivors. A CI trial of 77a1f73 in a fresh clone passed all 28 steps.
+
+The top of trial h7 (77a1f73, on h6's slice views) still missed ``ob_tready`` by 76.1 ps after the clock tree. The
+logic behind the port is now two gates, a buffer tree of two levels and the final select (about 200 ps at SS), but
+hold repair had put two buffers on the port net itself, ahead of the whole fanout (94 ps at SS)::
+
+     1    4.0   25.3    9.8  995.6 ^ ob_tready (in)
+     2    5.2   44.8   46.2 1041.8 ^ hold10134/Y (BUFx2_ASAP7_75t_R)
+     2    3.6   32.7   47.6 1091.2 ^ hold10420/Y (BUFx2_ASAP7_75t_R)
+     3    2.2   40.2   22.7 1114.9 v _64341_/Y (NOR2x1_ASAP7_75t_L)
+                             -76.1   slack (VIOLATED)
+
+The shortest path from the port (an AND gate into ``status_sent``) needs about 55 ps of delay at FF, because the
+input delay's reference register and the capture register are derated on opposite sides. Hold repair walks each
+short path from its start and buffers the first net whose loads include a short path, and it judges the setup room
+by the most relaxed of those loads, so the port net took the buffers for every endpoint behind it.
+
 Not run yet
 -----------
 
