@@ -1364,6 +1364,14 @@ the pointer and data logic. The egress keeps its registers, its cycle behavior a
 (``check-egress``) shows against release 1.2's egress, net by net and register by register. The backpressure case
 gains a part with ``ob_tready`` high and low in alternate cycles.
 
+With the change, the logic behind the port is two gates, a buffer tree of two levels and the final select, about
+200 ps at SS. The port still needs about 55 ps of delay at FF on its shortest paths (into ``status_sent``, the
+buffer's count and head, and ``ob_tvalid``), because the input delay's reference register and the capture
+registers are derated on opposite sides. Hold repair walks a short path from the port and pads the first net that it
+may touch, which is the port net ahead of the whole fanout (94 ps at SS in trial h7, and −76.1 ps of setup). The
+top's balance step therefore takes the hold buffers off the paths from ``ob_tready`` to the output registers' data,
+last and user bits, and holds those nets, so that later hold repair pads each short path on a net of its own.
+
 The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. A class that
 cannot close by implementation gets an RTL change, in the grade's patch folder ``eco/cfa_1g2``, with its path report
 as the reason.
@@ -1377,6 +1385,12 @@ the M9 straps through the M8 straps and the stacks down to the slices' M5 straps
 the logic's switching power grows with the clock. The M8 and M9 straps carry no signals, so the grade widens them
 from 1.6 to 2.0 um and closes their pitch from 20 to 15 um (M8 from 10 to 7.5 um). That cuts the resistance along
 each M8 strap by a fifth and puts a third more stacks onto each M5 strap of a slice.
+
+The slice's rows end at the macros' halos, and the last M5 strap of a row can stand up to 5.4 um short of that end.
+A clock buffer there draws its current along the M1 and M2 rails to one via stack. In run h6 a macro's clock buffer
+and a level-two buffer (37 uW each at TT) sat in the two rows on either side of one VSS rail, 4.5 um past the strap,
+and that rail dropped 1.58%. The grade's balance step therefore moves every clock buffer that lies more than 1.5 um
+past the last strap of its row to 1 um inside it, before the placement is legalized.
 
 Spare groups of the grade
 -------------------------
