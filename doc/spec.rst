@@ -1359,8 +1359,8 @@ class, since the derates alone take about 45 ps of it and a later capture clock 
 ``eco/cfa_1g2/01_ob_tready_late_select.patch``. For each register that the port steers (the output register's
 valid, last, user and data, the buffer's head and count, and the status flag, 141 flip-flops), the egress decodes
 two next states from registers alone, one for a ready port and one for a stalled one, and ``ob_tready`` only takes
-the last select between them. The two next states are kept nets, so that synthesis cannot fold the port back into
-the pointer and data logic. The egress keeps its registers, its cycle behavior and its ports, which the egress proof
+the last select between them. Synthesis keeps that order, since the selects become the registers' load enables,
+which the port drives through two gates. The egress keeps its registers, its cycle behavior and its ports, which the egress proof
 (``check-egress``) shows against release 1.2's egress, net by net and register by register. The backpressure case
 gains a part with ``ob_tready`` high and low in alternate cycles.
 

@@ -10,29 +10,28 @@
 +  logic                    pop_ready;
 +  logic                    pop_stalled;
 +  logic [1:0]              head_step;
-+  (* keep *) logic [1:0]   head_ready;
-+  (* keep *) logic [1:0]   head_stalled;
-+  (* keep *) logic [1:0]   count_ready;
-+  (* keep *) logic [1:0]   count_stalled;
-+  (* keep *) logic         valid_ready;
-+  (* keep *) logic         valid_stalled;
-+  (* keep *) logic         last_ready;
-+  (* keep *) logic         last_stalled;
-+  (* keep *) logic [7:0]   user_ready;
-+  (* keep *) logic [7:0]   user_stalled;
-+  (* keep *) logic [BEAT_W-1:0] data_ready;
-+  (* keep *) logic [BEAT_W-1:0] data_stalled;
-+  (* keep *) logic         status_offered;
++  logic [1:0]              head_ready;
++  logic [1:0]              head_stalled;
++  logic [1:0]              count_ready;
++  logic [1:0]              count_stalled;
++  logic                    valid_ready;
++  logic                    valid_stalled;
++  logic                    last_ready;
++  logic                    last_stalled;
++  logic [7:0]              user_ready;
++  logic [7:0]              user_stalled;
++  logic [BEAT_W-1:0]       data_ready;
++  logic [BEAT_W-1:0]       data_stalled;
++  logic                    status_offered;
  
    // Take the batch context at drain start
    cfa_clock_gate u_batch_gate (
-@@ -248,9 +261,38 @@
+@@ -248,9 +261,37 @@
      assign buffer_user[e * 8 +: 8] = entry_user;
    end
  
 +  // Next state of each register that ob_tready steers, once for a ready port and once for a stalled one
-+  // ob_tready arrives 470 ps into the cycle, so it only takes the last select in front of these registers. The two
-+  // next states are kept nets, so that synthesis cannot fold the port back into the pointer and data logic.
++  // ob_tready arrives 470 ps into the cycle, so it only takes the last select in front of these registers
    assign buffer_filled = buffer_count != 2'd0;
 -  assign output_load = !ob_tvalid || ob_tready;
 -  assign buffer_pop = output_load && buffer_filled;
@@ -67,7 +66,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -260,12 +302,8 @@
+@@ -260,12 +301,8 @@
      end else begin
        if (return_valid)
          buffer_tail <= buffer_tail == 2'(BUFFER - 1) ? 2'd0 : buffer_tail + 2'd1;
@@ -82,7 +81,7 @@
      end
    end
  
-@@ -275,8 +313,8 @@
+@@ -275,8 +312,8 @@
    always_ff @(posedge clk) begin
      if (!rst_n || !port_rst_n) begin
        ob_tvalid <= 1'b0;
@@ -93,7 +92,7 @@
      end
    end
  
-@@ -284,26 +322,23 @@
+@@ -284,26 +321,23 @@
      if (!rst_n) begin
        ob_tlast <= 1'b0;
        ob_tuser <= '0;
