@@ -32,3 +32,54 @@ foreach {pattern count} $top_register_pads {
   }
   puts "top balance: [llength $drivers] leaves of registers named $pattern, $count pads each"
 }
+
+# Keep hold buffers off the paths from ob_tready to the output registers' data, valid aside. The port needs about
+# 55 ps of delay at FF on its shortest paths (into the status flag and the buffer pointers), because the input
+# delay's reference register and the capture registers are derated on opposite sides. Hold repair walks each short
+# path from the port and buffers the first net that it may touch, so in trial h7 it put 94 ps (SS) on the port net
+# ahead of the whole fanout and ob_tready missed by 76.1 ps. The hold buffers on those paths are taken out, and their
+# nets are held, so that later repair pads each short path on a net of its own.
+proc ready_data_paths {} {
+  set ends {}
+  foreach cell [get_cells {ob_tdata* ob_tlast* ob_tuser*}] {
+    lappend ends [get_pins -of_objects $cell -filter "direction == input && name == D"]
+  }
+  return [find_timing_paths -from [get_ports ob_tready] -to $ends -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1]
+}
+
+# Take the hold buffers off those paths
+set holds {}
+foreach path [ready_data_paths] {
+  foreach pin [[$path path] pins] {
+    set inst [lindex [split [get_full_name $pin] /] 0]
+    if {[string match hold* $inst] && $inst ni $holds} {
+      lappend holds $inst
+    }
+  }
+}
+# Remove by name only, since remove_buffers with no name strips every buffer
+if {[llength $holds]} {
+  remove_buffers {*}$holds
+}
+
+# Hold every net of those paths but the last two pins' nets
+set held {}
+set paths [ready_data_paths]
+foreach path $paths {
+  set pins [[$path path] pins]
+  set last [expr {[llength $pins] - 2}]
+  for {set i 0} {$i < $last} {incr i} {
+    set pin [lindex $pins $i]
+    if {$i > 0 && [get_property $pin direction] ne "output"} continue
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] ni $held} {
+      lappend held [get_full_name $net]
+      set_dont_touch $net
+    }
+  }
+}
+if {[llength $paths] < 137} {
+  error "top balance: [llength $paths] paths from ob_tready to the output registers, 137 expected"
+}
+puts "top balance: [llength $holds] hold buffers taken off the ob_tready data paths ($holds), [llength $held] nets held"
