@@ -74,3 +74,18 @@ cfa_slice_eco2,setup_slack_ns,0.008349
 cfa_slice_eco2,synth_cells,14486
 cfa_slice_eco2,timed_endpoints,10766
 cfa_slice_eco2,wire_length_um,159540
+cfa_slice_1g2,bench_cycles,18021
+cfa_slice_1g2,bench_drain_cycles,668
+cfa_slice_1g2,bench_points_per_kcycle,4000
+cfa_slice_1g2,cell_area_um2,2309.89
+cfa_slice_1g2,core_area_um2,9433.61
+cfa_slice_1g2,die_area_um2,10411.5
+cfa_slice_1g2,excepted_endpoints,0
+cfa_slice_1g2,exceptions,2
+cfa_slice_1g2,hold_slack_ns,0.002323
+cfa_slice_1g2,period_ns,0.833
+cfa_slice_1g2,power_mw,23.8228
+cfa_slice_1g2,setup_slack_ns,0.007845
+cfa_slice_1g2,synth_cells,14486
+cfa_slice_1g2,timed_endpoints,10750
+cfa_slice_1g2,wire_length_um,158347
