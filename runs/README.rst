@@ -834,6 +834,50 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router; DRC and LVS pass
      - 17,206 cells, SLVT 2.9%, spares 324
      - `grade.rst`, `excerpts/h4_slice_signoff.txt`
+   * - h5
+     - b5b9fcc
+     - ``cfa_slice``
+     - final views; lost with the machine before its sign-off was read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `grade.rst`
+   * - h6
+     - c8992b1
+     - ``cfa_slice``
+     - final and sign-off
+     - +0.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0 router; DRC and LVS pass
+     - 17,042 cells, SLVT 2.6%; VSS drop 1.58%
+     - `grade.rst`
+   * - h7
+     - 77a1f73 on h6's slice
+     - ``cfa``
+     - detailed route (0 violations), a trial
+     - −76.1 after the tree, −62.9 at global route (``ob_tready``)
+     - not read
+     - +5.1 after the tree
+     - 0
+     - 35,459 in the router's first pass, 0 at the end
+     - 51,813 cells, 88%
+     - `grade.rst`
+   * - h8
+     - c7121aa from h6's tree; sign-off at 12328d2
+     - ``cfa_slice``
+     - final and SIGNOFF PASS (28 checks)
+     - +7.8 (sign-off)
+     - 0
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0 router; DRC and LVS pass
+     - 16,985 cells, SLVT 2.6%; VSS drop 0.62%
+     - `grade.rst`, `excerpts/h8_slice_signoff.txt`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.

@@ -25,26 +25,28 @@ checks, `make signoff-1.2` (and `-1.1`, `-1.0`) the earlier releases, and `make 
 
 | Target (grade) | Measured | Run |
 |---|---|---|
-| Setup at SS, 0.833 ns, slice | +6.8 ps final, sign-off setup +6.8 ps | h4 |
-| Hold at SS and FF, slice | +2.4 ps (sign-off) | h4 |
-| Port skew at port registers, slice (5%, 41.65 ps) | 15.5 ps at SS (46.0 ps in h1) | h4 |
-| Clock-pin slew at TT, slice (60 ps) | one pin at 86.2 ps, 2,167 of 2,168 within | h4 |
-| Static IR drop, slice share 1.2% | VDD 0.97%, VSS 1.55% | h4 |
-| SLVT at most 35%, slice | 492 of 17,206 cells (2.9%) | h4 |
-| Spare groups, slice | 27 groups, 324 cells (1.9%) | h4 |
-| Setup at SS, 0.833 ns, top | trials: +1.7 ps placed; at global route every class passes but `ob_tready` (−32.3 ps in h3, −152.7 ps in h4 with a clock pad that drew hold buffers onto the port's net) | h3, h4 |
-| Function, rate, drain | bench, coverage, mutants, gate-level simulation and equivalence pass on the grade's slice; 4,000 points per 1,000 cycles, 668 drain cycles | h4 (sign-off) |
+| SIGNOFF PASS `cfa_slice_1g2` | SIGNOFF PASS, 28 checks (`runs/excerpts/h8_slice_signoff.txt`) | h8 |
+| Setup at SS, 0.833 ns, slice | +7.8 ps (sign-off) | h8 |
+| Hold at SS and FF, slice | +2.3 ps at FF (sign-off) | h8 |
+| Port skew at port registers, slice (5%, 41.65 ps) | 24.0 ps | h8 |
+| Clock-pin slew at TT, slice (60 ps) | every pin within (sign-off clocks check) | h8 |
+| Static IR drop, slice share 1.2% | 0.62% (VSS; 1.58% in h6 before the row-end clock buffers were moved) | h8 |
+| SLVT at most 35%, slice | 2.6% of 16,952 cells | h8 |
+| Spare groups, slice | 27 groups, 324 cells (1.9%) | h8 |
+| Power at TT, slice | 23.8 mW (release 1.2: 23.0 mW at 0.937 ns) | h8 |
+| Function, rate, drain | bench, coverage, mutants, gate-level simulation and equivalence pass on the grade's slice, and bench, coverage and mutants on the grade's top RTL with the `ob_tready` change; 4,000 points per 1,000 cycles, 668 drain cycles | h8, fe4748b |
+| Setup at SS, 0.833 ns, top | not yet signed off: `ob_tready` −76.1 ps after the tree in trial h7 (hold buffers on the port net); run h9 carries the fix | h7, h9 |
 | Edge pins as release 1.2 | equal on the placed top (456 signal pins) | h1 |
-| DRC, LVS, slice | pass | h4 (sign-off) |
-| Top clock tree, IR, scan, spares, DRC, LVS | not run on a final grade top | |
-| SIGNOFF PASS `cfa_slice_1g2`, `cfa_1g2` | not yet: the slice fails on one clock-pin slew and VSS drop | h4 |
+| Top clock tree, IR, scan, spares, DRC, LVS | not yet run on a final grade top | |
+| SIGNOFF PASS `cfa_1g2` | not yet | |
 
 Release 1.2's layout misses 0.833 ns in eight path classes by up to 95.7 ps (run h0, `runs/excerpts/h0_classes.txt`).
 Synthesis at the grade's period, the review's fixes and a clock balance that measures on the routed clock nets
-close the slice's timing, port skew and electrical checks (h4, `runs/excerpts/h4_slice_signoff.txt`). Open items,
-each in `signoff/pending`: one clock pin of the slice over the slew limit and the slice's VSS drop (1.55% of 1.2%)
-in h4, the record row, and a routed top on a passing slice, whose `ob_tready` class needs an RTL change (design review G2-4). Release 1.2 is unchanged and stays signed off by its own
-target; its inputs are unchanged byte for byte.
+close the slice's timing, port skew and electrical checks, and moving the clock buffers off the rail ends beside the
+macros closes its static drop (h8). The top's one RTL change, `eco/cfa_1g2`, lets `ob_tready` take only the last
+select in front of the egress registers, and is proven equal to release 1.2's egress (`check-egress`). Open items,
+each in `signoff/pending`: the top's `ob_tready` class and a routed, signed-off top on the grade's slice. Release 1.2
+is unchanged and stays signed off by its own target; its inputs are unchanged byte for byte.
 
 ## Release 1.2
 
