@@ -48,6 +48,10 @@ proc ready_data_paths {} {
     -endpoint_path_count 1]
 }
 
+# Time those paths on estimates in place, since the global routes no longer match the netlist once the balance has
+# put in its pads (EST-0104 in run h9)
+estimate_parasitics -placement
+
 # Take the hold buffers off those paths
 set holds {}
 foreach path [ready_data_paths] {
@@ -83,3 +87,8 @@ if {[llength $paths] < 137} {
   error "top balance: [llength $paths] paths from ob_tready to the output registers, 137 expected"
 }
 puts "top balance: [llength $holds] hold buffers taken off the ob_tready data paths ($holds), [llength $held] nets held"
+
+# Route again, so that the port clock step measures on global routes of the netlist as it now stands
+pin_access
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
