@@ -304,6 +304,35 @@ input delay's reference register and the capture register are derated on opposit
 short path from its start and buffers the first net whose loads include a short path, and it judges the setup room
 by the most relaxed of those loads, so the port net took the buffers for every endpoint behind it.
 
+Sign-off of trial h7's top
+--------------------------
+
+h7's top was routed (0 router violations) and finished, and its sign-off was run with h6's slice report copied in
+for the levels check (``runs/excerpts/h7_top_signoff.txt``, picture ``grade_top_h7.png``). It passed 25 checks,
+among them clocks, electrical, IR, LVS, gate-level simulation, equivalence and mutants on the grade's top netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure (h7)
+     - Value
+   * - Setup at SS
+     - −45.4 ps, 139 endpoints, all from ``ob_tready`` (worst into ``buffer_count[0]``)
+   * - Hold
+     - +2.5 ps
+   * - Static drop (share 1.8%)
+     - 1.43% (1.81% in release 1.2, before the wider M8 and M9 straps)
+   * - Clock skew and insertion
+     - 48.4 ps, 429 ps (SS)
+   * - Power at TT
+     - 120.5 mW, leakage 1.36 mW (release 1.2: 115.8 mW)
+   * - Cells
+     - 51,873, 88% of the band
+
+Besides the open slack, three items failed: DRC has one V1.S.2 marker (corner-to-corner V1 spacing) at
+(307.53, 97.57) um, beside the egress; levels failed because the copied slice report belongs to other sources, which
+a run of the make target does not meet; and record has no row for the grade's top yet.
+
 Not run yet
 -----------
 

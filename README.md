@@ -35,17 +35,24 @@ checks, `make signoff-1.2` (and `-1.1`, `-1.0`) the earlier releases, and `make 
 | Spare groups, slice | 27 groups, 324 cells (1.9%) | h8 |
 | Power at TT, slice | 23.8 mW (release 1.2: 23.0 mW at 0.937 ns) | h8 |
 | Function, rate, drain | bench, coverage, mutants, gate-level simulation and equivalence pass on the grade's slice, and bench, coverage and mutants on the grade's top RTL with the `ob_tready` change; 4,000 points per 1,000 cycles, 668 drain cycles | h8, fe4748b |
-| Setup at SS, 0.833 ns, top | not yet signed off: `ob_tready` −76.1 ps after the tree in trial h7 (hold buffers on the port net); run h9 carries the fix | h7, h9 |
+| Setup at SS, 0.833 ns, top | −45.4 ps, all from `ob_tready` (139 endpoints), in trial h7; run h9 carries the hold fix | h7 |
+| Hold, top | +2.5 ps (sign-off) | h7 |
+| Static IR drop, top share 1.8% | 1.43% | h7 |
+| Clock skew and insertion, top (sign-off's figures) | 48.4 ps, 429 ps at SS | h7 |
+| Power at TT, top | 120.5 mW, leakage 1.36 mW (release 1.2: 115.8 mW) | h7 |
 | Edge pins as release 1.2 | equal on the placed top (456 signal pins) | h1 |
-| Top clock tree, IR, scan, spares, DRC, LVS | not yet run on a final grade top | |
-| SIGNOFF PASS `cfa_1g2` | not yet | |
+| Top clocks, electrical, LVS, gate-level simulation, equivalence, mutants | pass in the sign-off of trial h7's top; DRC has one V1 spacing marker | h7 |
+| Own checks on a final top (flat timing, clock tree, scan, spares, pins, SLVT, IR split) | not yet run | |
+| SIGNOFF PASS `cfa_1g2` | not yet: slack (`ob_tready`), one DRC marker, record | h7 |
 
 Release 1.2's layout misses 0.833 ns in eight path classes by up to 95.7 ps (run h0, `runs/excerpts/h0_classes.txt`).
 Synthesis at the grade's period, the review's fixes and a clock balance that measures on the routed clock nets
 close the slice's timing, port skew and electrical checks, and moving the clock buffers off the rail ends beside the
 macros closes its static drop (h8). The top's one RTL change, `eco/cfa_1g2`, lets `ob_tready` take only the last
 select in front of the egress registers, and is proven equal to release 1.2's egress (`check-egress`). Open items,
-each in `signoff/pending`: the top's `ob_tready` class and a routed, signed-off top on the grade's slice. Release 1.2
+each in `signoff/pending`: the top's `ob_tready` class (−45.4 ps in trial h7), one DRC marker and the top's record
+row. The grade's own checks on a final top and the hand-off of 2.0 wait for a passing top. The pictures of the
+grade are `runs/grade_slice_h8.png` (signed-off slice) and `runs/grade_top_h7.png` (trial top). Release 1.2
 is unchanged and stays signed off by its own target; its inputs are unchanged byte for byte.
 
 ## Release 1.2
