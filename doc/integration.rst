@@ -8,6 +8,11 @@ the record store at the band's east end. It runs on one clock, ``clk``, at 0.937
 5.0 ns. The ports, their protocols and the behavior around reset are given in the Olallieberry-CFA interface
 description. These notes give what you need to place, power, clock and time the block in the chip.
 
+Release 2.0, a grade of the block for 1.2 GHz (0.833 ns), is in progress and not signed off. For you, the clock
+period, the timing views and the power change (slice 23.8 mW and top 120.5 mW at TT in the grade's runs h8 and h7),
+while the outline, the edge pins, the ports and the function stay as in release 1.2. Its hand-off will be written by
+``make handoff`` once both levels pass.
+
 Release 1.2 is signed off. It is release 1.1 with spare gates and flip-flops in the base layers of both levels
 (section Spare cells), added by a placement-preserving ECO on each level's routed database. The ports, the pins and
 their order, the outline, the placement of every cell of release 1.1 and the clock tree are unchanged, as each level's

@@ -2,6 +2,35 @@
 Olallieberry-CFA release notes
 ==============================
 
+Release 2.0, the 1.2 GHz grade (not released)
+==============================================
+
+Release 2.0 is a grade of the block for a 1.2 GHz functional clock (0.833 ns), the controller clock of
+LPDDR5X-9600. It keeps release 1.2's function, latencies in cycles, outline, top edge pins and hand-off views. It is
+not signed off yet: the grade's slice passes its sign-off (run h8), and the top still misses on ``ob_tready``
+(−45.4 ps in trial h7), with the open items in the README.
+
+.. list-table:: What release 2.0 changes
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - Clock
+     - 0.833 ns functional clock, setup uncertainty 28 ps and hold 8 ps as before; scan shift at 200 MHz
+   * - RTL
+     - ``eco/cfa_1g2/01_ob_tready_late_select.patch``: the egress decodes each register's next state for a ready
+       and a stalled port and ``ob_tready`` takes the last select. Its cycle behavior equals release 1.2's (egress
+       proof)
+   * - Bench
+     - ``eco/cfa_1g2/02_ready_alternate_case.patch``: the backpressure case gains a part with ``ob_tready`` in
+       alternate cycles
+   * - Layout
+     - both levels are laid out again at the grade's period, with release 1.2's spare groups put in at placement,
+       wider and denser M8 and M9 straps in the top, and the slice's clock buffers kept off the rail ends beside the
+       macros
+   * - Power at TT
+     - slice 23.8 mW (h8, release 1.2: 23.0 mW), top 120.5 mW (trial h7, release 1.2: 115.8 mW)
+
 Release 1.2
 ===========
 
