@@ -1368,9 +1368,12 @@ With the change, the logic behind the port is two gates, a buffer tree of two le
 200 ps at SS. The port still needs about 55 ps of delay at FF on its shortest paths (into ``status_sent``, the
 buffer's count and head, and ``ob_tvalid``), because the input delay's reference register and the capture
 registers are derated on opposite sides. Hold repair walks a short path from the port and pads the first net that it
-may touch, which is the port net ahead of the whole fanout (94 ps at SS in trial h7, and −76.1 ps of setup). The
-top's balance step therefore takes the hold buffers off the paths from ``ob_tready`` to the output registers' data,
-last and user bits, and holds those nets, so that later hold repair pads each short path on a net of its own.
+may touch, which is the port net ahead of the whole fanout (94 ps at SS in trial h7 after the tree, and −45.4 ps
+of setup at h7's sign-off). Holding the data paths' nets against hold buffers does not work with the released
+repair stages: in run h9 the setup repair at global route stopped on a held net (ODB-0372, a pin move on a net that
+may not change). Holding the port net alone took a trial of h7's tree stage from −76.1 ps to −21.9 ps, but it has
+not been run through global route and the ECO stage. This class is open. The next step pads the short paths at
+their own endpoints before the first hold repair, so that the repair finds nothing to fix on the shared nets.
 
 The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. A class that
 cannot close by implementation gets an RTL change, in the grade's patch folder ``eco/cfa_1g2``, with its path report

@@ -333,9 +333,29 @@ Besides the open slack, three items failed: DRC has one V1.S.2 marker (corner-to
 (307.53, 97.57) um, beside the egress; levels failed because the copied slice report belongs to other sources, which
 a run of the make target does not meet; and record has no row for the grade's top yet.
 
+Top of run h9, stopped at global route
+--------------------------------------
+
+Run h9 (40afff7 and 6030d1d, on h8's slice views, egress without the keep attributes) took the hold buffers off
+the paths from ``ob_tready`` to the output registers' data in the top's balance and held those paths' nets, so
+that later hold repair would pad the short paths on their own nets. The first start stopped in the balance with
+EST-0104 (its path search ran on global routes that no longer matched the netlist after the balance's pads), so the
+step was moved onto estimates in place, with a new global route after it. The second start took one hold buffer
+off and held 233 nets, and then the setup repair at global route stopped::
+
+    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -62.969 | -19019.1 | -2609.0 | 169 | u_reduce.pair_data\[103\]$_DFF_P_/D
+    [ERROR ODB-0372] Attempt to disconnect iterm _65642_/C of dont_touch net net6973
+
+One of the released repair's moves changes pins on a held net. The step was taken out again, so the grade's top
+flow is trial h7's, which runs to the end. A trial of h7's tree stage with only the port net held reached −21.9 ps
+on ``ob_tready`` against −76.1 ps, but it was not run further. Note also that the worst endpoint before repair at
+h9's global route was in the reduction (−63.0 ps), which h7's repair closed.
+
 Not run yet
 -----------
 
-No routed top of the grade on a passing slice, so no sign-off of the top, no flat timing, clock, scan, spare, pin,
-SLVT or IR check on a final grade top, and no hand-off of 2.0. The top of run h4 was stopped at its detailed route. The slice's
-function checks passed in its sign-off (h4).
+No top of the grade passes its sign-off, so the grade's own checks on a final top (flat timing, clock tree, scan,
+spares, pins, SLVT and the IR split) and the hand-off of 2.0 have not been run.
+
+The top of trial h7 ran on h6's slice, not on the signed-off slice of h8, and no top has run on h8's views past
+global route.

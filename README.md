@@ -35,7 +35,7 @@ checks, `make signoff-1.2` (and `-1.1`, `-1.0`) the earlier releases, and `make 
 | Spare groups, slice | 27 groups, 324 cells (1.9%) | h8 |
 | Power at TT, slice | 23.8 mW (release 1.2: 23.0 mW at 0.937 ns) | h8 |
 | Function, rate, drain | bench, coverage, mutants, gate-level simulation and equivalence pass on the grade's slice, and bench, coverage and mutants on the grade's top RTL with the `ob_tready` change; 4,000 points per 1,000 cycles, 668 drain cycles | h8, fe4748b |
-| Setup at SS, 0.833 ns, top | −45.4 ps, all from `ob_tready` (139 endpoints), in trial h7; run h9 carries the hold fix | h7 |
+| Setup at SS, 0.833 ns, top | −45.4 ps, all from `ob_tready` (139 endpoints), in trial h7; holding the data nets against hold buffers stopped the repair in h9 | h7, h9 |
 | Hold, top | +2.5 ps (sign-off) | h7 |
 | Static IR drop, top share 1.8% | 1.43% | h7 |
 | Clock skew and insertion, top (sign-off's figures) | 48.4 ps, 429 ps at SS | h7 |
