@@ -1371,8 +1371,8 @@ registers are derated on opposite sides. Hold repair walks a short path from the
 may touch, which is the port net ahead of the whole fanout (94 ps at SS in trial h7 after the tree, and −45.4 ps
 of setup at h7's sign-off). Holding the data paths' nets against hold buffers does not work with the released
 repair stages: in run h9 the setup repair at global route stopped on a held net (ODB-0372, a pin move on a net that
-may not change). Holding the port net alone took a trial of h7's tree stage from −76.1 ps to −21.9 ps, but it has
-not been run through global route and the ECO stage. This class is open. The next step pads the short paths at
+may not change). Holding the port net alone brought the class to −29.8 ps after the setup repair at global route
+(trial h9c), but the slew repair after it stopped on the held port net (RSZ-3003). This class is open. The next step pads the short paths at
 their own endpoints before the first hold repair, so that the repair finds nothing to fix on the shared nets.
 
 The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. A class that

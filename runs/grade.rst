@@ -346,9 +346,15 @@ off and held 233 nets, and then the setup repair at global route stopped::
     0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -62.969 | -19019.1 | -2609.0 | 169 | u_reduce.pair_data\[103\]$_DFF_P_/D
     [ERROR ODB-0372] Attempt to disconnect iterm _65642_/C of dont_touch net net6973
 
-One of the released repair's moves changes pins on a held net. The step was taken out again, so the grade's top
-flow is trial h7's, which runs to the end. A trial of h7's tree stage with only the port net held reached −21.9 ps
-on ``ob_tready`` against −76.1 ps, but it was not run further. Note also that the worst endpoint before repair at
+One of the released repair's moves changes pins on a held net. A third start (trial h9c, a scratch change of the
+top balance) took the same hold buffer off and held the port net alone. At global route the setup repair then
+reached −29.8 ps (``ob_tvalid``, against −45.4 ps at h7's sign-off) and hold repair passed, but the slew repair after
+it stopped::
+
+    [ERROR RSZ-3003] insertBufferAfterDriver: Failed to insert buffer after driver for net ob_tready
+
+So neither form of holding nets runs through the released repair stages. The step was taken out again, and the
+grade's top flow is trial h7's, which runs to the end. Note also that the worst endpoint before repair at
 h9's global route was in the reduction (−63.0 ps), which h7's repair closed.
 
 Not run yet
