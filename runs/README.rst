@@ -878,6 +878,28 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - 0 router; DRC and LVS pass
      - 16,985 cells, SLVT 2.6%; VSS drop 0.62%
      - `grade.rst`, `excerpts/h8_slice_signoff.txt`
+   * - h9
+     - 40afff7, 6030d1d on h8's slice
+     - ``cfa``
+     - global route, stopped (ODB-0372 on a held net)
+     - −63.0 before repair (reduction)
+     - −19,019 before repair
+     - not read
+     - 0
+     - not run
+     - not read
+     - `grade.rst`
+   * - h9c
+     - 7e02be9 with a scratch top balance, on h8's slice
+     - ``cfa``
+     - global route, stopped (RSZ-3003 on the held port net)
+     - −29.8 after setup repair (``ob_tvalid``)
+     - −17,594
+     - +8.0 after hold repair
+     - 0
+     - not run
+     - 682 hold buffers at global route
+     - `grade.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.
