@@ -4,6 +4,18 @@ source flow/cfa/released_setup.tcl
 
 # Spare groups at placement, after the stations and the scan enable tree
 lappend place_scripts flow/1g2/spares.tcl
+
+# Pad the short ob_tready paths before any repair. The selection lies between those paths (45 to 79 ps at SS on
+# trial h7's global placement) and the select's own (152 ps and up). The target is the earliest delay at SS that
+# leaves each padded path about 15 ps of hold at FF above the repair margin once the balance has clocked the
+# egress at the registers' mean arrival, where status_sent needed 62 ps at FF on trial h7's tree with the egress
+# 30 ps early.
+lappend place_scripts flow/1g2/ready_pads.tcl
+set ready_pad_cell BUFx2_ASAP7_75t_R
+set ready_pad_select 120.0
+set ready_pad_target 170.0
+set ready_pad_passes 12
+set ready_pad_endpoint_limit 6
 source flow/1g2/spare_clocks.tcl
 source flow/1g2/scan.tcl
 

@@ -18,6 +18,9 @@ G2_SCRIPTS := flow/1g2/spares.tcl flow/1g2/spare_clocks.tcl flow/1g2/spare_point
 cfa_slice_SETUP += flow/cfa_slice/released_setup.tcl $(G2_SCRIPTS)
 cfa_SETUP += flow/cfa/released_setup.tcl $(G2_SCRIPTS)
 
+# The top's placement runs the ready pads
+$(BUILD)/cfa/3_place.sha: private cfa_SETUP += flow/1g2/ready_pads.tcl
+
 # The clock balance of both levels runs the grade's port clock script, and every later stage follows its stamp
 $(BUILD)/cfa_slice/4_2_balance.sha: private cfa_slice_SETUP += flow/1g2/port_clock.tcl
 $(BUILD)/cfa/4_2_balance.sha: private cfa_SETUP += flow/1g2/port_clock.tcl flow/1g2/top_balance.tcl
