@@ -32,12 +32,3 @@ foreach {pattern count} $top_register_pads {
   }
   puts "top balance: [llength $drivers] leaves of registers named $pattern, $count pads each"
 }
-
-# Pad the ready select's leaves that the balance brought under the hold margin. Each path under 70 ps of hold at
-# SS (about 14 ps at FF, 6 ps over the repair's margin) gets a pad on its own leaf, where the pin keeps 30 ps of
-# setup for the pad's 25 ps.
-set ready_leaf_target 70.0
-set ready_leaf_setup_floor 30.0
-set ready_leaf_passes 6
-set ready_leaf_endpoint_limit 160
-source flow/1g2/ready_leaf_pads.tcl

@@ -23,5 +23,4 @@ $(BUILD)/cfa/3_place.sha: private cfa_SETUP += flow/1g2/ready_pads.tcl
 
 # The clock balance of both levels runs the grade's port clock script, and every later stage follows its stamp
 $(BUILD)/cfa_slice/4_2_balance.sha: private cfa_slice_SETUP += flow/1g2/port_clock.tcl
-$(BUILD)/cfa/4_2_balance.sha: private cfa_SETUP += flow/1g2/port_clock.tcl flow/1g2/top_balance.tcl \
-  flow/1g2/ready_leaf_pads.tcl
+$(BUILD)/cfa/4_2_balance.sha: private cfa_SETUP += flow/1g2/port_clock.tcl flow/1g2/top_balance.tcl
