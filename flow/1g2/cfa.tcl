@@ -16,6 +16,9 @@ set ready_pad_select 120.0
 set ready_pad_target 170.0
 set ready_pad_passes 12
 set ready_pad_endpoint_limit 6
+
+# Hold the nets that feed the ready select from the port while hold repair runs
+source flow/1g2/ready_stem.tcl
 source flow/1g2/spare_clocks.tcl
 source flow/1g2/scan.tcl
 

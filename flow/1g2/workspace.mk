@@ -16,7 +16,7 @@ include flow/handoff/handoff.mk
 # Every stage also follows the released settings under the grade's and the grade's own stage scripts
 G2_SCRIPTS := flow/1g2/spares.tcl flow/1g2/spare_clocks.tcl flow/1g2/spare_points.tcl flow/1g2/scan.tcl
 cfa_slice_SETUP += flow/cfa_slice/released_setup.tcl $(G2_SCRIPTS)
-cfa_SETUP += flow/cfa/released_setup.tcl $(G2_SCRIPTS)
+cfa_SETUP += flow/cfa/released_setup.tcl $(G2_SCRIPTS) flow/1g2/ready_stem.tcl
 
 # The top's placement runs the ready pads
 $(BUILD)/cfa/3_place.sha: private cfa_SETUP += flow/1g2/ready_pads.tcl
