@@ -1365,15 +1365,27 @@ which the port drives through two gates. The egress keeps its registers, its cyc
 gains a part with ``ob_tready`` high and low in alternate cycles.
 
 With the change, the logic behind the port is two gates, a buffer tree of two levels and the final select, about
-200 ps at SS. The port still needs about 55 ps of delay at FF on its shortest paths (into ``status_sent``, the
-buffer's count and head, and ``ob_tvalid``), because the input delay's reference register and the capture
-registers are derated on opposite sides. Hold repair walks a short path from the port and pads the first net that it
-may touch, which is the port net ahead of the whole fanout (94 ps at SS in trial h7 after the tree, and −45.4 ps
-of setup at h7's sign-off). Holding the data paths' nets against hold buffers does not work with the released
-repair stages: in run h9 the setup repair at global route stopped on a held net (ODB-0372, a pin move on a net that
-may not change). Holding the port net alone brought the class to −29.8 ps after the setup repair at global route
-(trial h9c), but the slew repair after it stopped on the held port net (RSZ-3003). This class is open. The next step pads the short paths at
-their own endpoints before the first hold repair, so that the repair finds nothing to fix on the shared nets.
+200 ps at SS. Hold is the other side of the same paths: the input delay's reference register and the capture
+registers are derated on opposite sides, so each path from the port needs about 55 ps at FF, and three registers
+(``status_sent``, a bit of the buffer's count and ``ob_tvalid``) take the port through only one or two gates, two of
+them through the select's first gate. Hold repair walks a failing path from its start and buffers the first net whose
+failing loads leave setup slack for a buffer, judged by the most relaxed of those loads. That is the port's net or
+the first gate's, ahead of the whole fanout, and such a buffer cost the select 60 to 86 ps (trials h7, h10 and h11).
+Holding those nets through every repair does not work with the released stages: the setup repair at global route
+stopped on a held net (run h9, ODB-0372) and the slew repair on the held port net (trial h9c, RSZ-3003).
+
+The grade's top therefore does two things (``flow/1g2``). At placement, before any repair, it pads the three short
+paths in front of the last gate on each, until the earliest delay from the port reaches 170 ps at SS
+(``ready_pads.tcl``, 13 pads in run h10), which leaves the tree's first hold repair nothing to fix on the port's
+nets. And while any hold repair of the top runs, it holds every net from the port that reaches more than one
+register (``ready_stem.tcl``, 17 nets in run h12), so that a path that falls under the margin later, after the
+balance or on the routes, is padded on its own branch. The other repairs see those nets free. Pads on the select's
+leaves in the balance were tried instead (run h11), but they left the balance's port clock step measuring in place,
+and hold repair still buffered the port's net.
+
+With both steps, hold repair leaves the port's nets alone and pads the select's leaves instead. Those paths need
+about 103 ps at FF, because the egress is clocked 52 ps after the input delay's reference register at FF and only
+26 ps after it at SS, where the balance measures. The class reached −33.3 ps at global route (run h12) and is open.
 
 The clock tree, the macros' clock lead of 25 ps, the stations and the floorplan are release 1.x's. A class that
 cannot close by implementation gets an RTL change, in the grade's patch folder ``eco/cfa_1g2``, with its path report

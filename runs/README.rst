@@ -900,6 +900,39 @@ clocks are ideal and hold is not run. Runs s5 to s9 were experiments on a workin
      - not run
      - 682 hold buffers at global route
      - `grade.rst`
+   * - h10
+     - afed425 on h8's slice, the top from synthesis
+     - ``cfa``
+     - global route (detailed route stopped by hand); slice sign-off repeated: SIGNOFF PASS ``cfa_slice_1g2``
+     - +4.1 after the tree's repair; −68.0 at global route (``ob_tready``, hold buffer on the port net)
+     - not read
+     - +8.0 after hold repair
+     - 0
+     - not run
+     - 13 short-path pads; 1,051 hold buffers at global route
+     - `grade.rst`
+   * - h11
+     - 5be9180 from h10's tree
+     - ``cfa``
+     - global route, stopped
+     - −60.0 at global route (``ob_tready``, hold buffer after the port buffer)
+     - −6,244
+     - +5.2
+     - 0
+     - not run
+     - 23 leaf pads in the balance; 1,117 hold buffers at global route
+     - `grade.rst`
+   * - h12
+     - 1780dbb on h8's slice, from the top's floorplan
+     - ``cfa``
+     - detailed route, lost with the build machine
+     - −33.3 at global route (``ob_tready``, hold buffers on the select's leaves)
+     - −2,453
+     - +7.0
+     - 0
+     - not run
+     - ready stem held (17 nets); 1,284 hold buffers at global route
+     - `grade.rst`
 
 Excerpts of the reports are in `excerpts/`, the pictures of the placed levels are `cfa_place.png` and
 `cfa_slice_place.png`, the routed slice is `cfa_slice_route.png` and the routed top `cfa_route.png`, both from the release run r3.

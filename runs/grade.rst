@@ -357,6 +357,76 @@ So neither form of holding nets runs through the released repair stages. The ste
 grade's top flow is trial h7's, which runs to the end. Note also that the worst endpoint before repair at
 h9's global route was in the reduction (−63.0 ps), which h7's repair closed.
 
+Tops of runs h10 and h11, short paths padded
+--------------------------------------------
+
+Reading trial h7's tree (``4_1_tree``) before any hold repair showed why hold repair chose the port's net. Only
+three registers take ``ob_tready`` through one or two gates (``status_sent`` at −28.6 ps of hold at FF,
+``buffer_count[1]`` at −16.6 ps and ``ob_tvalid`` at −13.0 ps), and two of them share the first gate (a NOR2) with
+the select of the output registers. Hold repair walks a failing path from its start and buffers the first net whose
+failing loads have setup slack for a buffer, taking the most relaxed of those loads, so the port net's failing loads
+(the AND3 of ``status_sent`` with 167 ps of setup and the NOR2) passed, and two BUFx2 went onto the port net ahead
+of the whole fanout (86 ps at SS).
+
+Run h10 (afed425, on h8's slice views, the top from synthesis) pads those three paths at placement, before any
+repair, in front of the last gate on each, until the earliest delay from the port reaches 170 ps at SS
+(``flow/1g2/ready_pads.tcl``, 13 BUFx2_ASAP7_75t_R). After the tree and its repair no path from ``ob_tready`` failed
+hold, no buffer stood on the port's nets, and the port's worst setup was +4.1 ps, with the egress still 30 ps ahead of
+the mean before the balance. The balance then clocked the egress at the mean, and about 90 of the select's own paths
+came under the hold repair's margin of 8 ps at FF (−2.5 ps at worst, estimated in place), although each kept 41 ps of
+setup or more. Hold repair at global route (1,051 buffers) again buffered the port net and the net after the select
+gate::
+
+    ob_tready (in)                        10.1   937.1
+    hold11808/Y (BUFx2_ASAP7_75t_R)       53.4   990.5
+    _64918_/Y (OA21x2_ASAP7_75t_SL)       50.1  1040.6
+    hold11809/Y (BUFx2_ASAP7_75t_R)       86.2  1126.7
+    ...
+    -68.0   slack (VIOLATED)    ob_tuser[3]
+
+Run h11 (5be9180) added pads on the select's leaves in the top's balance: every path under 70 ps of hold at SS, which
+ranks the paths as at FF (36.5 ps at SS for −2.5 ps at FF), got a pad in front of the cell input on its path with the
+most setup slack, where that slack was 30 ps or more (48 paths, 23 pads, 32 left). The pads needed estimates in place,
+so the port clock step that follows in the balance measured in place and not on the routes (537.2 ps against a mean
+of 531.4 ps). Hold repair at global route (1,117 buffers) put one buffer after the port buffer, ahead of both select
+gates, and the port missed by 60.0 ps (``ob_tuser[7]``). Afterwards every select path had 36 ps of hold or more at
+FF, so before that buffer the worst lay only a few picoseconds under the margin. The leaf pads were taken out again
+(382bb2b).
+
+The slice's sign-off was repeated in h10's folder on the current patch (the egress without its keep attributes, which
+the slice does not instantiate): SIGNOFF PASS ``cfa_slice_1g2`` with the same figures as h8.
+
+Top of run h12, ready stem held during hold repair
+--------------------------------------------------
+
+Run h12 (1780dbb, on h8's slice views, from the top's floorplan) keeps h10's short-path pads and holds the nets from
+``ob_tready`` that reach more than one register while any hold repair of the top runs (``flow/1g2/ready_stem.tcl``,
+17 nets). The tree and the balance came out as in h10. At global route hold repair (1,284 buffers) left the port's
+nets alone, as intended, and padded the select's leaves instead, most of them with two BUFx2_ASAP7_75t_R::
+
+    ob_tready (in)                          1.2   928.2
+    port_buffer_12913160/Y (BUFx2_L)       44.0   972.2
+    _64918_/Y (OA21x2_ASAP7_75t_SL)        62.4  1034.6
+    place6972/Y (BUFx4f_ASAP7_75t_SL)      55.1  1089.7
+    _65207_/Y (OA211x2_ASAP7_75t_L)        77.5  1167.2
+    hold12285/Y (BUFx2_ASAP7_75t_R)        34.6  1201.8
+    _65208_/Y (AOI21x1_ASAP7_75t_L)        16.7  1218.4
+    hold12286/Y (BUFx2_ASAP7_75t_R)        34.3  1252.7
+    -33.3   slack (VIOLATED)    ob_tdata[83]
+
+The port's worst setup at global route was −33.3 ps (−60.0 and −68.0 ps in h11 and h10), and the stage's worst
+hold was +7.0 ps. The cause of the remaining hold need is the egress's clock at FF. The input
+delay's reference register is an ingress register at the west end (``u_front.u_ingress.ingress_data[52]``), and the
+egress registers at the east end are clocked 26 ps after it at SS but 52 ps after it at FF (318.6 against 266.4 ps
+nominal), because more of the egress's clock insertion is wire, which the fast corner does not speed up. The balance
+measures at SS only. With the derates and the repair's margin this asks about 103 ps of every select path at FF
+(``ob_tdata[108]``: 94.7 ps to its capture edge with hold time and uncertainty), where its own logic gives about 98 ps.
+
+Detailed route of h12 was under way (80 violations at its sixth iteration) when the build machine was replaced, and
+its databases were lost with the machine's cache, so h12 has no routed result. The next step suggested by the
+figures above is to clock the egress early at SS by its excess at FF, so that the select paths meet the hold margin
+without leaf pads.
+
 Not run yet
 -----------
 
