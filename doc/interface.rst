@@ -420,8 +420,8 @@ model does.
      - the count stays at 255 and the flag is set
    * - ``ob_tready`` low across back-to-back batches
      - no record is overwritten or lost. The stream reopens after batch N's drain, so batch N + 1 is accepted up to
-       its marker, and its drain waits until batch N's status beat has been sent. The stream then stays closed, so at
-       most one batch is accepted ahead of the output
+       its marker, and its drain waits until batch N's status beat has been sent. The stream then stays closed, so a
+       beat is accepted only while at most one closed batch still lacks its status beat
    * - a cluster limit higher than the count of each group
      - only the status beat is sent, with 0 packets
    * - reserved lane types

@@ -252,9 +252,10 @@ one cycle. Most beats go through in one pass, and the ingress cuts a beat into s
   the lanes after it move to the next pass.
 
 A pass that carries a merge waits in the ingress register until the last pass with merges is at least 3 cycles back,
-so that it reads the table after the earlier map has been absorbed. Passes without merges keep the full rate, so
-beats of four points run at four points per cycle. While a pass waits, the next beat goes into the skid buffer and
-``pt_tready`` falls. The spacing of merge passes follows from this rule and is not part of the interface.
+so that it reads the table after the earlier map has been absorbed. The spacing of merge passes follows exactly from
+this rule. Passes without merges keep the full rate, so beats of four points run at four points per cycle. While a
+pass waits, the next beat goes into the skid buffer and ``pt_tready`` falls. ``pt_tready`` rises again at the edge at
+which that beat moves into the ingress register, unless it carries a marker.
 
 Top pipeline
 ============
@@ -452,9 +453,10 @@ their way, which keeps every beat under back-pressure, and three entries are eno
 Drain start and reopen
 ----------------------
 
-Let the marker's ingress cycle be cycle 0. The front end pulses ``close_valid`` at cycle 4 with the batch context. The
-sequencer issues the first drain request no earlier than cycle 12 (``close_valid`` + 8) and only after the egress has
-sent the previous batch's status beat. The wait count follows from the pipelines:
+Let the marker's ingress cycle, the cycle in which the marker's pass leaves the ingress register, be cycle 0. The
+front end pulses ``close_valid`` at cycle 4 with the batch context. The sequencer issues the first drain request no
+earlier than cycle 12 (``close_valid`` + 8) and only after the egress has sent the previous batch's status beat. The
+wait count follows from the pipelines:
 
 * The last point of the batch is in the ingress register at cycle 0 at the latest. It reaches the slice input register
   at cycle 5 and writes its record at slice cycle 3, the edge that ends cycle 8.
@@ -464,8 +466,8 @@ sent the previous batch's status beat. The wait count follows from the pipelines
   reopen.
 
 Cycle 12 leaves five cycles of margin over the last write and gives the sequencer eight cycles after ``close_valid``
-to find the first group ahead of its first issue. When the previous status beat is still on its way, the first issue
-comes 3 cycles after that beat's handshake instead, if that is later.
+to find the first group ahead of its first issue. When the previous status beat is still on its way, the first
+request is registered at the second edge after the edge that transfers that beat instead, if that is later.
 
 The wait for the previous status beat keeps the record store safe. The first member of a group writes without
 reading, so a drain that started while the previous batch's records were still queued would overwrite them.
@@ -484,8 +486,9 @@ the slice loop closes in one cycle, so the design accepts four points per cycle.
 the number of points accepted per 1,000 cycles while the source holds ``pt_tvalid`` high with beats of four points
 and no merges inside a batch. It must be 4,000.
 
-The figure ``drain_cycles`` is the largest number of cycles, over a workload's batches, from the handshake of a marker
-to the handshake of that batch's last output beat (its status beat), with ``ob_tready`` held high. It must be at most
+The figure ``drain_cycles`` is the largest number of cycles, over a workload's batches with ``ob_tready`` held high
+throughout, from the handshake of a marker to the handshake of that batch's status beat. For a marker that follows
+another marker in the same beat, it counts from the handshake of the previous batch's status beat. It must be at most
 1,100. At BINS = 16 it follows from the pipelines:
 
 .. list-table:: drain_cycles at BINS = 16
@@ -521,8 +524,11 @@ to the handshake of that batch's last output beat (its status beat), with ``ob_t
      - 673
 
 A batch whose last root is not sent therefore takes 667 cycles, and one whose last root is sent takes 673, when no
-earlier packet is still queued. When the marker follows the previous batch's reopen closely, the wait for the
-previous status beat adds a few cycles. The workload run measured ``drain_cycles`` 668 against the limit of 1,100.
+earlier packet is still queued. For a marker that follows another marker in the same beat, the count starts at the
+previous status beat's handshake and the first request is registered two edges after it, so such a batch takes 10
+cycles less than the table gives, 657 or 663 cycles. When the marker follows the previous batch's reopen closely, the
+wait for the previous status beat adds a few cycles. The workload run measured ``drain_cycles`` 668 against the limit
+of 1,100.
 
 Reset
 =====
@@ -574,9 +580,9 @@ beat of the interrupted output. If ``ob_tready`` is low at R1, the beat is lost.
 both cases, and every later beat of the interrupted output is lost. The egress itself runs on until R3, so its output
 register may take up to three more beats from the buffer at R1, R2 and R3, and offers none of them. Note that the
 design counts a beat transferred at R1, a status beat included, while a sink that shares ``rst_n`` is already in
-reset at R1 and discards it. After power-up ``ob_tlast`` and ``ob_tuser`` are undefined until R3, and they are 0
-from R3 until the first beat. ``ob_tdata`` has no reset and is undefined until the first beat. From any start state ``ob_tvalid`` is low and
-known after R1.
+reset at R1 and discards it. ``ob_tlast`` and ``ob_tuser`` are 0 from R3 of every reset until the first beat after
+it, and after power-up they are undefined until R3. ``ob_tdata`` has no reset and is undefined until the first
+beat. From any start state ``ob_tvalid`` is low and known after R1.
 
 The path from the ``rst_n`` pin to the ``ob_tvalid`` register is a single-cycle path across the die, from the west edge
 to the east edge, timed against the pin's 468 ps input budget like the path to ``pt_tready``. Release 1.0 reset

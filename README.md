@@ -124,6 +124,9 @@ five hours, most of it in release 1.0's top (2 h, with 56 min of detailed route 
 - `formal/slice_clear_reset` takes as given that the clearing drain clears every beat before a point or a batch's
   drain uses it. That rests on the bench's reset cases and the gate-level runs. The mutant check still lists the
   survivor, as it lists `u_drain_seq.active`, and each has its proof.
+- The bench counts `drain_cycles` from each marker's own handshake, also for a marker that follows another marker
+  in the same beat, where the specification counts from the previous batch's status beat. The workload has no beat
+  with two markers, so its figure (668) is the specification's.
 - The open items of 1.1 and 1.0 below stand, except the mutant of `clear_valid_q` (now proved equivalent), the
   later reset checks (now seen failing) and the repeated lines of the ECO scripts (now described in the project's
   terms).
@@ -161,7 +164,7 @@ project's checkout.
 | Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four slices: valid bit and x, y, z at each station 4 cycles after the ingress register in every bench run, the slice's input register one cycle later (valid bit), and the proof `formal/cfa_latency` | every bench run, proof |
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion in every bench run, and the proof) | every bench run, proof |
 | Sustained input rate | 4,000 points per 1,000 cycles | 4,000 | r5, bench `+test=workload` |
-| End-of-batch marker to last output beat | at most 1,100 cycles | 668 | r5, bench `+test=workload` |
+| End-of-batch marker to last output beat (`drain_cycles`) | at most 1,100 cycles | 668 | r5, bench `+test=workload` |
 | Top setup slack at SS | not negative | +14.1 ps | r5 (`cfa_eco1`) |
 | Top hold slack at SS and FF | not negative | +20.1 ps SS, +3.6 ps FF, both modes | r5 (`cfa_eco1`) |
 | Slice setup and hold | not negative | +8.6 ps SS, +21.4 ps SS and +4.5 ps FF hold | r5 |
@@ -215,7 +218,7 @@ and `runs/README.rst` names each run's commit.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained input rate | 4,000 points per 1,000 cycles | 4,000 | bench `+test=workload` |
-| End-of-batch marker to last output beat | at most 1,100 cycles | 668 | bench `+test=workload` |
+| End-of-batch marker to last output beat (`drain_cycles`) | at most 1,100 cycles | 668 | bench `+test=workload` |
 | Point latency, ingress register to slice input register | at most 5, equal for all slices | 5, all four slices (proof `formal/cfa_latency`; the bench cannot see the slice input register) | proof, in CI |
 | Drain latency, issue to reduction input register | at most 9, aligned | 6, all four slices (assertion in every bench run, and the proof) | every bench run, proof |
 | Slice setup slack at SS | not negative | +8.6 ps at sign-off (s18: -15.1 ps, word 0's addend path) | r3 |
